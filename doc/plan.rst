@@ -1,0 +1,697 @@
+==============================
+Hoverfly-CRI specification
+==============================
+
+Hoverfly-CRI is the copy request interleaver of one streaming multiprocessor (SM). It takes 128-bit
+descriptors from the SM's asynchronous copy unit, walks the 2-D tile that each one names into 32-byte
+sector requests, hashes every sector to one of 16 request channels toward the L2 crossbar, and issues
+the requests under a credit count per channel. When the last request of a descriptor has left, a
+retire pulse returns the descriptor's slot number to the copy unit. Up to 32 descriptors are in
+flight, one per slot.
+
+The block is built in the ASAP7 kit for 800 MHz at the slow corner. The top level holds the spine as
+flat logic and four instances of one hardened partition. The spine accepts and walks descriptors and
+steers each request to the partition that owns its channel. A partition queues the requests of four
+channels and, for each channel and cycle, picks the oldest descriptor that has a request waiting and
+credit to send it. Ports, formats, registers and port timing are given in the Hoverfly-CRI interface
+specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 40 36
+
+   * - Level
+     - Module
+     - Instances
+     - Contents
+   * - top
+     - ``cri_top``
+     - one
+     - the spine ``cri_spine`` (instance ``u_spine``, flattened) and the four partitions
+   * - partition
+     - ``cri_part``
+     - ``u_part_nw`` (channels 0 to 3), ``u_part_ne`` (4 to 7), ``u_part_sw`` (8 to 11),
+       ``u_part_se`` (12 to 15)
+     - four channel queues, credit counters, pick, age matrix
+
+Channel c belongs to partition c/4 as its local channel c mod 4. The sizes are parameters of the
+package ``cri_pkg``: 32 slots (``NSLOTS``, allowed 16 to 32), 4 walker contexts, 4 lanes, 4 queue
+entries per slot and channel, 43-bit sector addresses, 6-bit credit limits with reset value 8.
+
+
+Spine
+=====
+
+The spine runs east and west through the middle of the die. Its units are listed from the west end.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 26 54
+
+   * - Unit
+     - Module
+     - Function
+   * - reset synchronisers
+     - ``cri_reset_sync`` (three)
+     - ``rst_n`` and ``link_rst_n`` on ``clk``, ``presetn`` on ``pclk``
+   * - APB registers
+     - ``cri_apb_regs``
+     - staged hash masks, credit limits and status in the ``pclk`` domain, kept through a core reset
+   * - configuration copy
+     - ``cri_cfg_sync``
+     - copies masks and limits into core shadow registers by handshake, and brings the credit error
+       bits over to ``pclk``
+   * - intake
+     - ``cri_intake``
+     - accepts a descriptor, allocates the lowest free slot, launches the allocate broadcast, writes
+       the table and appends the slot to the walk queue
+   * - descriptor table
+     - ``cri_desc_table``
+     - two 64x64 two-port macros (``cri_desc_ram`` around ``fakeregfile_64x64``), table A with
+       descriptor bits 63:0 and table B with bits 127:64, both at address ``slot``
+   * - sector generator
+     - ``cri_sector_gen`` with 16 ``cri_hash``
+     - four walker contexts and the arbitration into four lanes
+   * - steering
+     - ``cri_steer``
+     - one bank per partition, placed beside that partition's pin zone
+   * - retire
+     - ``cri_retire``
+     - generated marks, retire pulses and the release broadcast
+
+The kit has no narrower 64-bit two-port macro, so entries 32 to 63 of each table macro stay unused.
+
+Sector generator
+----------------
+
+A walk visits row 0 columns 0 to length-1, then row 1, and so on. The sector address of row r, column
+k is ((base >> 5) + r * (stride >> 5) + k) mod 2^43.
+
+The walk queue is a FIFO of slot numbers in allocation order. A free context takes the next slot from
+it, reads both table macros at that slot and starts its walk. Only one context loads per cycle,
+because the two macros have one read port each. Contexts are ordered by load time, which is their age.
+
+Each context has a producer and an 8-entry sector buffer (a shift register with the oldest entry at
+position 0). The producer computes the next four sectors of the walk per cycle, with their channels
+from the context's four ``cri_hash`` lanes and a last-sector flag. It keeps the starts of the next
+three rows (row base plus one, two and three strides), so one group of four can cross up to three row
+ends. It produces in a cycle when the buffer holds four sectors or fewer after that cycle's sends, so
+a context with work always shows four sectors, or the rest of its descriptor, to the arbiter.
+
+Each cycle the arbiter visits the contexts oldest first. A context offers the in-order prefix of its
+buffer entries 0 to 3 in which no sector repeats a channel of an earlier sector in the prefix, and in
+which the context has fewer than four requests outstanding on each sector's channel. The oldest
+context takes its prefix into lanes 0 upward. Each younger context then takes the longest prefix of
+its own offer whose channels are not taken yet in this cycle and which fits in the lanes left. Each
+context's sectors therefore leave in walk order, no two lanes of one cycle share a channel, and a
+context whose first sector cannot go does not hold up younger ones.
+
+Outstanding counts are kept per context and channel (0 to 4). A count is cleared when its context
+loads a descriptor, goes up on each send and goes down on each issue event from the partitions whose
+slot is the context's current slot. Events for any other slot are ignored. They can only belong to a
+slot that the context has left, whose queues take no more writes, while the new slot's queues are
+empty because its previous holder retired. A context that loads an empty descriptor (row length 0 or
+row count 0) enters the slot into the retire delay line at once.
+
+Configuration
+-------------
+
+The APB registers live in the ``pclk`` domain. Masks are written to staging registers and take effect
+only when committed. The copy into the core is taken from a ``pclk``-side holding register that has no
+reset and is loaded only when a copy is launched, so it is still until the acknowledge. The masks in
+the holding register are replaced by the staged masks only when the launch carries a mask commit (a
+commit written to ``CFG_CTRL``, or the first copy after an APB reset). The handshake is four-phase,
+with a two-flop synchroniser in each direction.
+
+A copy is triggered by each limit write, each commit, the end of an APB reset and the end of a core
+reset. The last of these reaches ``pclk`` through a synchronised "not loaded" flag from the core. A
+trigger during a copy marks one further copy pending, and several triggers merge into one.
+
+On the core side every copy loads masks and limits together. A copy that carries a mask commit first
+closes the intake and waits until no slot is allocated, so no descriptor is ever walked with a mix of
+old and new masks. Any other copy loads at once, which is safe because its masks equal those already
+loaded, except after a core reset, when no slot is allocated anyway. The request, acknowledge and
+pending flag on the ``pclk`` side are not cleared by an APB reset while a copy is in flight. The copy
+completes and the reset's own copy follows it. Clearing them mid-copy would let the holding register
+reload while the core is still sampling it.
+
+
+Partition
+=========
+
+Each partition serves four channels. For each local channel it holds:
+
+- an input register for the request from the spine, which writes the channel's 128x64 two-port queue
+  macro (``cri_queue_ram`` around ``fakeregfile_128x64``) at address {slot, tail}, four entries per
+  slot (the slot is request bits 47:43);
+- head (2 bits), tail (2 bits) and count (0 to 4) registers per slot, and a ready bit per slot (count
+  not zero);
+- a credit counter of outstanding requests (0 to 63) against the channel's ``credit_limit``, which is
+  registered at the partition input, and a registered credit-available bit equal to (next counter
+  value < limit) while the link is out of reset;
+- the pick, fixed at one cycle: the oldest ready slot through the age matrix, gated by the
+  credit-available bit, then that slot's head pointer, ending at the macro's ``raddr_in`` pins. Head,
+  count and credit counter update at the same edge;
+- an output register from the macro's ``rdata_out`` to ``chan_valid`` and ``chan_data``, and an issue
+  event register (``iss_valid``, ``iss_slot``) loaded at the pick edge.
+
+The credit counter goes up on a pick and down on a registered credit pulse, and stays the same when
+both happen in one cycle. A credit that finds the counter at zero is ignored and sets the channel's
+sticky ``credit_error`` bit. The test is made on the counter before the edge, so a credit that arrives
+at zero in the same cycle as a pick is ignored and the counter goes to one.
+
+The age matrix (one per partition) holds older[i][j] = 1 when slot i is older than slot j, and a live
+bit per slot. An allocate of slot s clears row s, copies the live bits into column s and sets live[s].
+A release of slot s clears row s, column s and live[s]. The oldest ready slot of a channel is
+sel[i] = ready[i] and not (OR over j of ready[j] and older[j][i]). An allocate and a release meet at
+one edge only for different slots, and both write older[t][s] when t is released and s allocated.
+The release wins. Either value would be harmless, because t has no ready request and its row is
+cleared again when t is next allocated.
+
+A queue write and a pick on one slot in one cycle both take effect (count up one and down one). The
+pick reads the head entry, which is never the entry being written, because the pick only sees a slot
+whose count was not zero before the write. A read and a write of one macro address at one edge
+therefore do not occur.
+
+``slot_busy[s]`` is a register holding the OR over the four channels of (count[s] not zero).
+
+Inside the partition ``rst_n`` and ``link_rst_n`` arrive synchronous, from the spine's bank registers,
+and are registered once more at the partition edge. ``link_rst_n`` alone resets the credit input
+registers, credit counters, credit-available bits, ``credit_error`` bits, pick-valid and output
+registers. ``rst_n`` resets the rest. No request is picked while either reset is low.
+
+
+Pipeline
+========
+
+Edges are numbered from the send edge E0 of a request.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 92
+
+   * - Edge
+     - Request path
+   * - E0
+     - The arbitration result is loaded into the generator's four lane registers (valid, channel,
+       64-bit request). The sending context's outstanding count on that channel goes up.
+   * - E1
+     - Steering bank: one 65-bit register per channel (valid and request) in the bank of the
+       channel's partition, loaded from the lane that carries that channel.
+   * - E2
+     - Partition input register (``wr_valid``, ``wr_data``).
+   * - E3
+     - Queue macro write at {slot, tail}. Tail and count update.
+   * - E4
+     - Pick edge. The pick is combinational in the cycle from E3 to E4, from the registered counts,
+       age matrix and credit-available bit. At E4 the macro latches the read address, head, count and
+       credit counter update, and the issue event register is loaded.
+   * - E5
+     - Output register (``chan_valid``, ``chan_data``) loaded from the macro's read data. The spine's
+       bank captures the issue event.
+   * - E6
+     - The context's outstanding count goes down.
+   * - E7
+     - Earliest send that uses the freed entry.
+
+A credit pulse on ``chan_credit`` is sampled at edge C1 by the partition's credit input register. At
+C2 the counter goes down and the credit-available bit is loaded from the counter's next value, C3 is
+the pick and C4 loads the output register.
+
+``slot_busy`` at edge k reflects the counts after edge k-1, and the spine registers it in its bank at
+k+1. When a context sends the lane that carries a descriptor's last sector, or loads an empty
+descriptor, the slot enters a delay line and is marked generated ``RETIRE_DELAY`` = 5 edges later.
+The delay is ``SEND_TO_WRITE`` (3, from E0 to the queue write at E3) plus ``WRITE_TO_BUSY`` (2, from
+the queue write to ``slot_busy`` registered in the spine), and the delay line is built from that
+parameter. A generated slot retires when its busy bits from all four partitions, as registered in the
+spine, are clear. At most one slot retires per cycle, the lowest number first, through the
+``retire_valid`` and ``retire_slot`` registers. A retire frees the slot in the intake and launches the
+release broadcast, which passes the bank registers to every partition, where the age matrix clears it
+three edges after the retire.
+
+For example, a one-sector descriptor on an idle channel with credit is sent at E0, written at E3,
+picked at E4 and shown on ``chan_valid`` from E5. ``slot_busy`` is 1 after E4 and 0 after E5, so the
+spine's copy is 1 at E5, when the slot becomes generated, and 0 at E6. ``retire_valid`` is loaded at
+E7, two cycles after the request appeared.
+
+On the allocate path the handshake edge A0 registers the descriptor, allocates the lowest free slot
+(the one shown on ``desc_slot`` in that cycle) and loads the allocate broadcast register. The
+broadcast passes the bank register at A1 and the partition input register at A2, and the age matrix
+makes the slot youngest at A3. The table macros are written at A1 and the slot joins the walk queue
+at A1 or later. The slot's first queue write cannot come before A0 + 6. A freed slot is allocated
+again at the earliest in the cycle after its retire. Release and allocate share one broadcast
+pipeline, so a partition sees a slot's release before its next allocate. The last issue event of a
+slot reaches its context's count one cycle before the retire, so no stale event can match a later
+holder of the same slot number.
+
+.. list-table:: Cycle budgets
+   :header-rows: 1
+   :widths: 30 38 10 22
+
+   * - Path
+     - Stages
+     - Cycles
+     - Requirement
+   * - sector leaving the generator to the channel port
+     - E0 lane register, E1 bank, E2 partition input, E3 queue write, E4 pick, E5 output register
+     - 5
+     - at most 8
+   * - credit pulse to the request it enables
+     - C1 credit input register, C2 counter, C3 pick, C4 output register
+     - 4
+     - at most 6
+   * - pick
+     - age matrix, credit gate, head pointer multiplexer, macro address pins
+     - 1
+     - fixed at 1
+   * - outstanding loop of one context and channel
+     - E0 send, E6 decrement, E7 next send
+     - 7
+     - at most 8
+   * - retire delay after a slot's last send
+     - send to queue write (3), then ``slot_busy`` back in the spine (2)
+     - 5
+     - at least the sum of the two paths
+   * - allocate broadcast to partition
+     - A0 intake, A1 bank, A2 partition input, A3 age matrix
+     - 3
+     - before the slot's first queue write (A0 + 6 or later)
+
+The spare cycles in the first two rows are kept for pipeline stages that placed timing may call for.
+A stage added on the request path or on the issue event return lengthens the outstanding loop one for
+one, and a stage before the queue write or on the busy return must be added to the matching
+parameter, which lengthens the retire delay with it.
+
+The pick has about 1,060 ps of logic and wire. From the 1,250 ps period we take 35 ps of setup
+uncertainty, about 100 ps for the launching flip-flop at the slow corner, and 55 ps for the macro's
+50 ps address setup with the 10% derate that its typical-only model carries. This figure is an
+estimate because the macro timing is from an abstract model.
+
+
+Throughput
+==========
+
+With even hashing, four successive sectors of a walk fall on four channels, one context fills four
+lanes a cycle and each channel receives a quarter of a request per cycle. Groups run on across row
+ends, so this holds for any row length, and only the last group of a descriptor can be short. Four
+32-byte sectors per cycle at 800 MHz are 102 GB/s.
+
+When the in-order prefix of one context stops early, the younger contexts fill the lanes that are
+left. With reset masks (channel = sector address mod 16), rows of two sectors at a stride of 17
+sectors give the channels b, b+1, b+1, b+2 in one group, so the oldest context sends two sectors and
+a younger one fills the other two lanes.
+
+One channel reaches one request per cycle when two contexts have work on it. A context may have four
+requests outstanding on a channel and gets each entry back after the 7-cycle loop, so it sends 4 in 7
+cycles, and two contexts send 8 in 7. With credit limit L and a crossbar that returns each credit d
+cycles after its request, a credit comes round in d + 4 cycles, so the channel sustains
+min(1, L / (d + 4)) requests per cycle. At the reset limit of 8, a full-rate channel needs d of 4 or
+less. Under even hashing a channel needs only a quarter of a request per cycle, which the reset limit
+supports for d up to 28.
+
+The intake takes one descriptor per cycle, and a context that finishes its walk needs about five
+cycles (walk queue, table read, first group) before it sends from its next descriptor. Streams of
+very short descriptors (under about six sectors each) are therefore limited by the intake and the
+context reload, not by the lanes.
+
+
+Floorplan
+=========
+
+The die is 238 x 170 um. Two partitions sit on the north edge at R0 and two on the south edge,
+mirrored about the x axis (MX), so that in every instance the spine-side pins face the spine and the
+channel pins face the outer edge. The spine corridor runs through the middle from the west edge. The
+SM's L1 tag pipeline sits in a notch in the middle of the east edge, which is a placement and routing
+blockage on every layer.
+
+.. list-table:: Placement (um, origin at the south-west corner)
+   :header-rows: 1
+   :widths: 28 22 22 28
+
+   * - Item
+     - x
+     - y
+     - Orientation or note
+   * - ``u_part_sw``
+     - 2 to 114
+     - 2 to 68
+     - MX
+   * - ``u_part_se``
+     - 124 to 236
+     - 2 to 68
+     - MX
+   * - ``u_part_nw``
+     - 2 to 114
+     - 102 to 168
+     - R0
+   * - ``u_part_ne``
+     - 124 to 236
+     - 102 to 168
+     - R0
+   * - spine corridor
+     - 0 to 190
+     - 70 to 100
+     - top-level cells only
+   * - notch
+     - 190 to 238
+     - 70 to 100
+     - blockage on all layers
+   * - descriptor table A, B
+     - 64.00 and 80.00 (each 8.36 wide)
+     - 71 to 99
+     - both MY, pins facing east
+
+Sizes
+-----
+
+The heights add up as 2 + 66 + 2 + 30 + 2 + 66 + 2 = 170 um, with 2 um channels at the die edges and
+on both sides of the corridor. The widths add up as 2 + 112 + 10 + 112 + 2 = 238 um. The 10 um
+channel between the west and east pairs is what the width leaves, and it is within the 12 um limit on
+top channels. The notch is a fifth of the width deep (238 / 5 = 47.6, rounded to 48 um) and as tall
+as the corridor, so the spine stops at x = 238 - 48 = 190 um.
+
+The corridor height comes from the descriptor macros. Each ``fakeregfile_64x64`` is 8.36 x 28.0 um
+with its pins on one long edge, and 28 um plus 1 um clearance above and below gives 30 um.
+
+A partition is 112 um wide, four channel slices of 28 um, and 66 um tall. Each ``fakeregfile_128x64``
+is 8.36 x 33.6 um, and at mid-height it leaves (66 - 33.6) / 2 = 16.2 um, 60 cell rows of 0.27 um,
+above and below it.
+
+.. list-table:: Areas
+   :header-rows: 1
+   :widths: 50 20 30
+
+   * - Item
+     - um²
+     - Share
+   * - die
+     - 40,460
+     - 100%
+   * - four partitions (7,392 each)
+     - 29,568
+     - 73.1%
+   * - spine corridor (190 x 30)
+     - 5,700
+     - 14.1%
+   * - notch (48 x 30)
+     - 1,440
+     - 3.6%
+   * - channels and edge margins
+     - 3,752
+     - 9.3%
+
+Partition utilisation
+---------------------
+
+The target is 52% with macros, 3,844 um² of the 7,392 um² partition. The four queue macros take
+4 x 8.36 x 33.6 = 1,124 um² (15.2%), which leaves 2,720 um² for 20,000 cells, 0.136 um² a cell on
+average.
+
+Our estimate of the partition's cells is below that. It holds about 2,600 flip-flops: per channel 65
+input register bits, 224 bits of per-slot head, tail and count, 65 output register bits and about 22
+bits of credit and issue state, then 1,024 bits of age matrix and 46 of broadcasts, resets and
+``slot_busy``. As scan flops (``SDFHx1``, 0.36 um²) they take about 940 um². The other 17,400 cells at
+about 0.09 um² take 1,570 um², for 2,510 um² in all. With the macros this is 3,630 um², 49%, and the
+remaining 210 um² up to 52% covers clock buffers and repeaters. These are estimates until the first
+synthesis.
+
+Each macro input needs room for about five hold buffers, because the macro's 50 ps hold time is not
+met by a flip-flop launch at the fast corner. ``wmask_in`` is tied high (every write is a whole
+request), so 80 inputs are timed (enables, 7 + 7 address bits, 64 data bits) and a macro needs about
+400 buffers, 23 um² of ``HB1xp67``. They sit in the slice beside the macro's pin edge.
+
+Spine utilisation
+-----------------
+
+The spine's cell estimate in the requirements is 14,000. The generator in this specification has 16
+hash lanes and four 8-entry sector buffers, and our count of the spine comes to about 5,700
+flip-flops and 19,000 cells. The flip-flops are mostly in the contexts (2,700, of which 1,540 are the
+sector buffers), the four banks (1,400) and the configuration registers in both domains (900). The
+sixteen hash lanes alone are about 5,400 gates. This gives about 3,800 um² of cells (estimate), and
+with the two table macros (468 um²) 75% of the 5,700 um² corridor.
+
+That is dense for a 30 um corridor that also carries the east-west buses. The first synthesis decides
+it. If its area confirms the estimate, the corridor grows to 38 um (for 60%:
+(3,800 + 468) / 0.6 / 190 = 37.5 um), the die to 178 um and the notch with it, and the partitions stay
+as they are.
+
+.. list-table:: Corridor, west to east
+   :header-rows: 1
+   :widths: 18 82
+
+   * - x (um)
+     - Contents
+   * - 0 to 62
+     - west pins (y 70 to 100), reset synchronisers, APB registers, configuration copy and intake in
+       the middle band. The bank of ``u_part_nw`` along the top 5 um and that of ``u_part_sw`` along
+       the bottom 5 um, under their pin zone
+   * - 64 to 90
+     - descriptor table A and B
+   * - 90 to 124
+     - sector generator, hash lanes, lane registers, retire
+   * - 124 to 184
+     - banks of ``u_part_ne`` (top) and ``u_part_se`` (bottom) under their pin zone, generator
+       contexts in the middle band
+   * - 184 to 190
+     - clearance to the notch
+
+The table macros cannot stand inside x = 2 to 62. At 28 um they fill the corridor's height, and the
+west pair's banks need the top and bottom of the corridor there. They are placed just east of that
+zone, both mirrored (MY) so that their pins face the generator, which reads them. The intake's write
+data reach them over the macros on M5 to M7, which the macros leave free.
+
+Macros in the partition
+-----------------------
+
+The four queue macros form one row at y = 16.2 to 49.8 um (partition coordinates, R0), one in each
+channel slice, with their pins facing the middle of the partition. Macros 0 and 1 are mirrored (MY)
+at x = 1.08 and 29.16 um, and macros 2 and 3 are at R0 at x = 74.48 and 102.56 um, which places the
+row symmetrically about x = 56 um. The age matrix and the four pick trees sit in the middle band
+between macros 1 and 2 (x = 37.5 to 74.5 um), so no macro's address pins are more than about 50 um
+from the pick. Every macro has a 1 um placement halo.
+
+Pins
+----
+
+Channel pins are on the partition's outer edge over their slice (local channel j at x = 28j to
+28j + 28), and the top's channel pins are on the die edge 2 um beyond them. Spine-side pins are in the
+western 60 um of the spine-facing edge, at x = 2 to 62 um for the west pair and 124 to 184 um for the
+east pair. The east pair's zone then ends 6 um short of the notch, and one abstract serves all four
+instances. The partition's clock pin is at the middle of this zone.
+
+.. list-table:: Pin counts against track pitch
+   :header-rows: 1
+   :widths: 34 10 26 30
+
+   * - Edge
+     - Pins
+     - Span and layers
+     - Tracks, use
+   * - partition outer edge
+     - 264
+     - 112 um, M5 (0.048 um)
+     - 2,333 tracks, 11%
+   * - partition spine-side zone
+     - 368
+     - 60 um, M5 (0.048 um)
+     - 1,250 tracks, 29%
+   * - top north and south edges (each)
+     - 528
+     - 2 x 112 um, M5
+     - 4,666 tracks, 11%
+   * - top west edge
+     - 268
+     - 30 um (y 70 to 100), M4 (0.048 um) and M6 (0.064 um)
+     - 625 + 468 tracks, 25%
+
+The partition's 368 spine-side pins are 304 inputs (request data 256, request valids 4, broadcasts 12,
+credit limits 24, clock, two resets, scan enable and 4 scan inputs) and 64 outputs (issue events 24,
+``slot_busy`` 32, ``credit_error`` 4, scan outputs 4). The outer edge carries 4 x (64 + 1 + 1)
+channel pins. On the top's west edge are the descriptor port (135), retire (6), APB (81), clocks and
+resets (5) and scan (41). The east edge has no pins.
+
+Wire lengths
+------------
+
+Each bank sits in the half of the corridor next to its partition, under the pin zone, so a bank
+register is at most 15 um of corridor plus the 2 um channel from its partition pin, under 20 um in
+every instance. The long haul is inside the spine. The east zone starts 122 um east of the west zone,
+and the lane registers near x = 100 um are at most about 100 um from any bank register (98 um to
+the west end of the west zone, 84 um to the east end of the east zone). The
+partitions' first port budgets follow from these lengths and are kept in the document Port
+budgets. Both ends of every spine-side path are registers, and a 20 um wire costs
+under 20 ps at the slow corner.
+
+About 470 signals cross the corridor between the generator and the east zone: the four lanes
+(4 x 69), the broadcasts (12), the east pair's credit limits (48), issue events (48), busy vectors
+(64), credit error bits (8), scan chains (16) and resets. The corridor has 625 horizontal M4 tracks
+and 468 M6 tracks, so these take 43% of them.
+
+
+Clocks
+======
+
+``clk`` (1.25 ns) and ``pclk`` (4.0 ns) are asynchronous to each other and enter on the west edge. In
+shift mode both run at 10 ns with ``scan_en`` high.
+
+The top-level ``clk`` tree runs east along the corridor and reaches the spine registers, the two
+table macros and the clock pins of the four partitions. Each partition builds its own tree from its
+clock pin. The east pair's clock pins are 122 um farther along the corridor than the west pair's, and
+the top tree balances the four pins with each partition's insertion delay from its timing model.
+The macros' ``rclk`` and ``wclk`` are leaves of the register tree, balanced with the flip-flops, not
+a separate macro tree. ``pclk`` drives only the APB registers and the ``pclk`` side of the
+configuration copy at the west end.
+
+Clock gates are ``ICGx1_ASAP7_75t_R`` behind ``cri_clock_gate``, with ``scan_en`` on the test enable.
+Every register bank with an enable is gated: the per-slot queue state, the age matrix rows, the
+context registers and sector buffers, and the configuration and APB registers.
+
+Only ``cri_cfg_sync`` (the handshake, the data that it qualifies and the status bits) and the three
+reset synchronisers cross between ``clk`` and ``pclk``. Each crossing is constrained with
+``set_max_delay -ignore_clock_latency`` of one core period (1.25 ns) and ``set_false_path -hold``.
+
+
+Resets
+======
+
+All flip-flops have synchronous resets, since no ASAP7 scan flop has an asynchronous one. Each reset
+pin passes a two-flop synchroniser in the spine. The core and link resets then pass one register in
+each bank and one at the partition edge. The spine's own core logic enters core reset one edge before
+the partitions and leaves it at the same edge, so it never runs while they are in reset. The clocks must run
+during reset. The cycle-level behaviour at the ports is given in the Hoverfly-CRI interface
+specification, section Resets at the ports.
+
+.. list-table:: A reset of one domain alone
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - Reset
+     - Clears
+     - Keeps
+   * - ``rst_n`` (core)
+     - every descriptor in flight, without a retire pulse, with the contexts, walk queue, queues,
+       age matrices, busy and retire state, and the core shadows of masks and limits. The
+       intake stays closed until the configuration copy that follows the reset has loaded.
+     - credit counters, credit input registers, ``credit_error`` bits and output registers, so
+       credits for requests issued before the reset are still counted. A request already picked
+       still leaves. All APB registers are kept.
+   * - ``link_rst_n`` (credit link)
+     - credit input registers, credit counters, credit-available bits, ``credit_error`` bits,
+       pick-valid and output registers. No request is picked while it is low, and a request picked
+       as it takes effect is dropped.
+     - queued requests, which issue after the release, and all descriptor, slot and retire state
+   * - ``presetn`` (APB)
+     - APB registers to their reset values. The first copy after it carries the reset masks as a
+       commit, so it drains the slots before they load
+     - all core state. A copy in flight completes first.
+
+The link reset is asserted together with the crossbar's buffers and at power-up. Requests held by
+the crossbar, and any dropped as the link reset takes effect, are lost with it. Their slots still
+retire. The core reset does not touch the link, because a credit pulse carries no identity and a
+counter cleared under requests still held by the crossbar would let more requests go than it has
+buffers.
+
+
+Power
+=====
+
+The supply is one VDD and one VSS. A partition uses M1 to M6: M1 and M2 rails along the cell rows,
+M5 straps (0.12 um wide, 5.4 um pitch) and M6 straps (0.288 um wide, 5.4 um pitch). The M5 straps run
+on over the queue macros and connect to the macros' M4 supply stripes. The M6 straps are the
+partition's supply pins. The top routes signals on M2 to M7 and carries its power mesh on M8 and M9.
+M8 straps run over the partitions' M6 pins and join them through stacked vias. Over the corridor
+the top has the same M1, M2, M5 and M6 grid as a partition for its own cells and the table macros,
+tied to the mesh. The mesh stops at the edges of the notch.
+
+Static IR drop is limited to 3% of the supply per rail, split as 1.0% inside a partition and 2.0% at
+the top, because the drops of the two levels add. At the 0.7 V typical supply at which the drop is
+checked, these are 7 mV and 14 mV. The top is fed at M9 points on a 40 um grid (x = 20 to 220 um and
+y = 20 to 140 um, less the point on the notch edge at (220, 100)), which stands in for the SM's
+bumps. No point of the die is more than 36 um from a feed, the worst being the corners of the north
+edge.
+
+Each queue macro is taken as 1.0 mW and each table macro as 0.6 mW, 4.0 mW per partition and 1.2 mW
+in the spine. These are estimates from the abstract models. The cell power comes from the workload
+run on the final netlist.
+
+
+Test
+====
+
+Every flip-flop is on a scan chain. Scan flops are swapped in after floorplan and the chains are
+stitched in placement order. Chains never mix the two clocks.
+
+.. list-table:: Scan chains
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - Top chain
+     - Passes through
+     - Clock, length (estimate)
+   * - 4p + j (0 to 15)
+     - chain j of partition p (``scan_in[4p+j]`` to ``u_part.scan_in[j]``,
+       ``u_part.scan_out[j]`` to ``scan_out[4p+j]``)
+     - ``clk``, about 650 flops
+   * - 16, 17, 18
+     - the spine's core chains
+     - ``clk``, about 1,700 flops
+   * - 19
+     - the spine's APB chain
+     - ``pclk``, about 600 flops
+
+The spine's core chains set the shift time, about 17 us per load at 100 MHz. No chain ends on the
+first stage of a synchroniser, so that a scan output never follows a flop that samples an
+asynchronous input. In the RTL the scan outputs are tied low, and the flow stitches the chains.
+
+
+Verification
+============
+
+The specification and a Python reference model come before the RTL. Two Murphi models, run by
+``make model``, check the slot life cycle between the spine and the partitions and the partition's
+pick pipeline for ownership, data, order and deadlock. The self-checking top-level testbench drives
+only the ports of ``cri_top`` and has these runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Run
+     - Checks
+   * - ``test=workload``
+     - sustained traffic with rows of 1, 2, 3, 5 and 64 sectors under even hashing, giving ``sector_rate``
+   * - ``test=channel_rate``
+     - every sector on one channel, two or more descriptors in flight, giving ``channel_rate``
+   * - ``test=credit_latency``
+     - a starved channel, giving ``credit_latency``
+   * - ``test=lane_fill``
+     - rows of 2 and 3 sectors at a stride of 17 sectors, many descriptors in flight, rate near 4
+   * - ``test=back_to_back``
+     - 200 or more back-to-back one-group and two-group descriptors, with empty descriptors mixed in,
+       each retiring once
+   * - ``test=starved_retire``
+     - channels without credit for long stretches, with no retire before the last request of its slot
+   * - ``test=random``
+     - random committed masks and descriptors, all slots full, address wrap past bit 42, random
+       credit delays, and the reference model's vectors
+   * - ``test=core_reset``
+     - core reset alone in mid-traffic with credits outstanding, eight times or more, and a descriptor
+       offered in the first cycle after the reset ends
+   * - ``test=link_reset``
+     - link reset alone in mid-traffic with no request uncounted, and an access in the first cycle after
+   * - ``test=apb_reset``
+     - APB reset alone in mid-traffic and during a copy, and an APB access in the first cycle after
+   * - ``test=apb_regs``
+     - reset values, access errors, back-to-back writes and a mask commit during traffic, a limit
+       change from 16 to 8, credit error status
+
+The figures and how they are measured are given in the Hoverfly-CRI interface specification, section
+Bench figures.
+
+
+Sizing
+======
+
+The per-slot queue state, the age matrix and the per-slot spine state scale with ``NSLOTS``. The
+descriptor slots set most of the area, and 32 slots are planned. ``NSLOTS`` stays at 32 unless the
+first synthesis is far from the cell estimates, and any value from 16 to 32 gives the same rate.
