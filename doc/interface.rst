@@ -397,6 +397,12 @@ edge r + 4. For ``presetn`` the same holds with
 edge later. No port accepts a transfer while the logic behind it is in reset. The clocks must run
 while a reset is asserted.
 
+The crossbar must hold its own buffers in reset for as long as ``link_rst_n`` is low, and
+``link_rst_n`` must stay low for at least 8 ``clk`` cycles. The partitions see the pin four edges
+late, so a shorter pulse would let the crossbar, already out of reset, take a request that the
+partition presents after its credit counter has been cleared. The crossbar must accept requests
+again by the time ``link_rst_n`` rises.
+
 .. list-table::
    :header-rows: 1
    :widths: 16 28 28 28
