@@ -1,0 +1,201 @@
+// Configuration copy from pclk to clk, and the status bits back.
+// A four-phase request and acknowledge, each through a two-flop synchroniser,
+// copies a pclk-side holding register into the core's shadow registers. The
+// holding register is loaded only at a launch and has no reset, so it stays
+// still until the acknowledge. A copy that carries a mask change closes the
+// intake and waits until every slot has retired before the core loads it.
+module cri_cfg_sync
+  import cri_pkg::*;
+(
+  // pclk side
+  input  logic                        pclk,
+  input  logic                        prst_n,
+  input  logic                        scan_en,
+  input  logic [NMASKS*MASK_W-1:0]    staged_masks,
+  input  logic [NCHAN*CREDIT_W-1:0]   limits,
+  input  logic                        commit,
+  input  logic                        limit_write,
+  output logic                        copy_busy,
+  output logic                        commit_pending,
+  output logic [NCHAN-1:0]            credit_error_status,
+
+  // clk side
+  input  logic                        clk,
+  input  logic                        rst_n,
+  input  logic                        slots_idle,
+  input  logic [NCHAN-1:0]            credit_error,
+  output logic [NMASKS*MASK_W-1:0]    masks,
+  output logic [NCHAN*CREDIT_W-1:0]   credit_limit,
+  output logic                        loaded,
+  output logic                        mask_wait
+);
+
+  // After a launch is abandoned by an APB reset, the core may still take it and
+  // acknowledge late. We launch only after the acknowledge has been low for
+  // QUIET pclk cycles, which covers that round trip at the functional clock
+  // ratio, so a late acknowledge is never taken for the next copy.
+  localparam int QUIET = 4;
+
+  // synchronisers
+  logic request_q;
+  logic request_sync;
+  logic acknowledge_q;
+  logic loaded_q;
+  logic acknowledge_sync;
+  logic loaded_sync;
+
+  cri_sync #(.WIDTH(1)) u_request_sync (
+    .clk (clk),
+    .d   (request_q),
+    .q   (request_sync)
+  );
+
+  cri_sync #(.WIDTH(2)) u_status_sync (
+    .clk (pclk),
+    .d   ({loaded_q, acknowledge_q}),
+    .q   ({loaded_sync, acknowledge_sync})
+  );
+
+  cri_sync #(.WIDTH(NCHAN)) u_error_sync (
+    .clk (pclk),
+    .d   (credit_error),
+    .q   (credit_error_status)
+  );
+
+  // pclk side: triggers and launch
+  logic       copy_pending_q;
+  logic       mask_pending_q;
+  logic       request_mask_q;
+  logic [2:0] quiet_q;
+  logic       quiet;
+  logic       core_trigger;
+  logic       trigger;
+  logic       launch;
+
+  assign quiet = (quiet_q == 3'(QUIET));
+  assign core_trigger = !loaded_sync && !request_q && quiet;
+  assign trigger = limit_write || commit || core_trigger;
+  assign launch = copy_pending_q && !request_q && quiet;
+
+  always_ff @(posedge pclk) begin
+    if (!prst_n) begin
+      copy_pending_q <= 1'b1;
+      mask_pending_q <= 1'b1;
+      request_q <= 1'b0;
+      request_mask_q <= 1'b0;
+      quiet_q <= '0;
+    end else begin
+      copy_pending_q <= (copy_pending_q && !launch) || trigger;
+      mask_pending_q <= (mask_pending_q && !launch) || commit;
+      if (launch) begin
+        request_q <= 1'b1;
+        request_mask_q <= mask_pending_q;
+      end else if (acknowledge_sync) begin
+        request_q <= 1'b0;
+      end
+      if (request_q || acknowledge_sync) begin
+        quiet_q <= '0;
+      end else if (!quiet) begin
+        quiet_q <= quiet_q + 1'b1;
+      end
+    end
+  end
+
+  assign copy_busy = copy_pending_q || request_q || acknowledge_sync;
+  assign commit_pending = mask_pending_q || (request_mask_q && (request_q || acknowledge_sync));
+
+  // holding register
+  logic [NMASKS*MASK_W-1:0]  hold_masks_q;
+  logic [NCHAN*CREDIT_W-1:0] hold_limits_q;
+  logic                      hold_mask_change_q;
+  logic                      hold_mask_clk;
+  logic                      hold_limit_clk;
+
+  cri_clock_gate u_hold_mask_gate (
+    .clk         (pclk),
+    .enable      (launch && mask_pending_q),
+    .test_enable (scan_en),
+    .gated_clk   (hold_mask_clk)
+  );
+
+  cri_clock_gate u_hold_limit_gate (
+    .clk         (pclk),
+    .enable      (launch),
+    .test_enable (scan_en),
+    .gated_clk   (hold_limit_clk)
+  );
+
+  always_ff @(posedge hold_mask_clk) begin
+    hold_masks_q <= staged_masks;
+  end
+
+  always_ff @(posedge hold_limit_clk) begin
+    hold_limits_q <= limits;
+    hold_mask_change_q <= mask_pending_q;
+  end
+
+  // clk side: the request qualifies the holding register
+  logic request;
+  logic load_masks;
+  logic load_limits;
+
+  assign request = request_sync && !acknowledge_q;
+  assign mask_wait = request && hold_mask_change_q && loaded_q && !slots_idle;
+  assign load_limits = request && !mask_wait;
+  assign load_masks = load_limits && (hold_mask_change_q || !loaded_q);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      acknowledge_q <= 1'b0;
+      loaded_q <= 1'b0;
+    end else begin
+      if (load_limits) begin
+        acknowledge_q <= 1'b1;
+        loaded_q <= 1'b1;
+      end else if (!request_sync) begin
+        acknowledge_q <= 1'b0;
+      end
+    end
+  end
+
+  assign loaded = loaded_q;
+
+  // shadow registers
+  logic mask_clk;
+  logic limit_clk;
+
+  cri_clock_gate u_mask_gate (
+    .clk         (clk),
+    .enable      (!rst_n || load_masks),
+    .test_enable (scan_en),
+    .gated_clk   (mask_clk)
+  );
+
+  cri_clock_gate u_limit_gate (
+    .clk         (clk),
+    .enable      (!rst_n || load_limits),
+    .test_enable (scan_en),
+    .gated_clk   (limit_clk)
+  );
+
+  always_ff @(posedge mask_clk) begin
+    for (int i = 0; i < NMASKS; i++) begin
+      if (!rst_n) begin
+        masks[MASK_W*i +: MASK_W] <= MASK_W'(1) << i;
+      end else begin
+        masks[MASK_W*i +: MASK_W] <= hold_masks_q[MASK_W*i +: MASK_W];
+      end
+    end
+  end
+
+  always_ff @(posedge limit_clk) begin
+    for (int c = 0; c < NCHAN; c++) begin
+      if (!rst_n) begin
+        credit_limit[CREDIT_W*c +: CREDIT_W] <= CREDIT_W'(CREDIT_RESET);
+      end else begin
+        credit_limit[CREDIT_W*c +: CREDIT_W] <= hold_limits_q[CREDIT_W*c +: CREDIT_W];
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,91 @@
+// Retire unit: generated marks, the delay line ahead of them and one retire per cycle.
+// A slot enters the delay line at the send edge of its last sector, or at the
+// load edge of an empty descriptor, and is marked generated RETIRE_DELAY edges
+// later. A generated slot that no partition reports busy retires, lowest slot
+// first, and the retire register also frees the slot in the intake.
+module cri_retire
+  import cri_pkg::*;
+(
+  input  logic                     clk,
+  input  logic                     rst_n,
+
+  // last sectors in the lane registers, and empty descriptors
+  input  logic [NLANES-1:0]        lane_valid,
+  input  logic [NLANES-1:0]        lane_last,
+  input  logic [NLANES*REQ_W-1:0]  lane_request,
+  input  logic                     empty_valid,
+  input  logic [SLOT_W-1:0]        empty_slot,
+
+  // busy slots, registered in the steering banks
+  input  logic [NSLOTS-1:0]        busy,
+
+  output logic                     retire_valid,
+  output logic [SLOT_W-1:0]        retire_slot
+);
+
+  // The lane registers hold the send edge E0. Queue write is SEND_TO_WRITE
+  // edges later and the bank's busy register shows it WRITE_TO_BUSY edges after
+  // that, so the mark runs through RETIRE_DELAY - 1 stages and sets generated
+  // at E0 + RETIRE_DELAY, the first edge from which a clear busy bit can be
+  // trusted.
+  localparam int STAGES = RETIRE_DELAY - 1;
+
+  logic [NSLOTS-1:0] mark;
+
+  always_comb begin
+    mark = '0;
+    for (int l = 0; l < NLANES; l++) begin
+      if (lane_valid[l] && lane_last[l]) begin
+        mark[lane_request[REQ_W*l + ADDR_W +: SLOT_W]] = 1'b1;
+      end
+    end
+    if (empty_valid) begin
+      mark[empty_slot] = 1'b1;
+    end
+  end
+
+  logic [NSLOTS-1:0] delay_q [STAGES];
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < STAGES; s++) begin
+      if (!rst_n) begin
+        delay_q[s] <= '0;
+      end else if (s == 0) begin
+        delay_q[s] <= mark;
+      end else begin
+        delay_q[s] <= delay_q[s-1];
+      end
+    end
+  end
+
+  // generated slots and the retire pick
+  logic [NSLOTS-1:0] generated_q;
+  logic [NSLOTS-1:0] candidate;
+  logic [NSLOTS-1:0] pick;
+  logic [SLOT_W-1:0] pick_slot;
+
+  assign candidate = generated_q & ~busy;
+  assign pick = candidate & (~candidate + 1'b1);
+
+  always_comb begin
+    pick_slot = '0;
+    for (int s = 0; s < NSLOTS; s++) begin
+      if (pick[s]) begin
+        pick_slot = pick_slot | SLOT_W'(s);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      generated_q <= '0;
+      retire_valid <= 1'b0;
+      retire_slot <= '0;
+    end else begin
+      generated_q <= (generated_q & ~pick) | delay_q[STAGES-1];
+      retire_valid <= |candidate;
+      retire_slot <= pick_slot;
+    end
+  end
+
+endmodule
