@@ -462,8 +462,8 @@ Where requests meet
    * - a queue write and a pick on one slot and channel in one cycle
      - both take effect, and the pick takes the oldest entry, never the one being written
    * - a slot's retire and its next allocation
-     - a slot that retires in cycle n can be given on ``desc_slot`` from cycle n + 1, and the partitions
-       see the release before the new allocate
+     - a slot that retires in cycle n can be given on ``desc_slot`` from cycle n + 1. Its queues are
+       empty by then, and the new allocate broadcast makes it the youngest slot in every partition
    * - a credit with nothing outstanding
      - ignored, and sets ``CREDIT_ERR[c]``
    * - a credit and a request picked at the same edge
@@ -539,10 +539,6 @@ input and output is registered at the partition edge. Local channel j uses bits 
      - in
      - 1, 5
      - allocate broadcast: make the slot youngest
-   * - ``rel_valid``, ``rel_slot``
-     - in
-     - 1, 5
-     - release broadcast: remove the slot from the age order
    * - ``credit_limit``
      - in
      - 24

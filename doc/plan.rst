@@ -77,7 +77,7 @@ The spine runs east and west through the middle of the die. Its units are listed
      - one bank per partition, placed beside that partition's pin zone
    * - retire
      - ``cri_retire``
-     - generated marks, retire pulses and the release broadcast
+     - generated marks and retire pulses
 
 The kit has no narrower 64-bit two-port macro, so entries 32 to 63 of each table macro stay unused.
 
@@ -160,13 +160,13 @@ both happen in one cycle. A credit that finds the counter at zero is ignored and
 sticky ``credit_error`` bit. The test is made on the counter before the edge, so a credit that arrives
 at zero in the same cycle as a pick is ignored and the counter goes to one.
 
-The age matrix (one per partition) holds older[i][j] = 1 when slot i is older than slot j, and a live
-bit per slot. An allocate of slot s clears row s, copies the live bits into column s and sets live[s].
-A release of slot s clears row s, column s and live[s]. The oldest ready slot of a channel is
-sel[i] = ready[i] and not (OR over j of ready[j] and older[j][i]). An allocate and a release meet at
-one edge only for different slots, and both write older[t][s] when t is released and s allocated.
-The release wins. Either value would be harmless, because t has no ready request and its row is
-cleared again when t is next allocated.
+The age matrix (one per partition) keeps one bit for each pair of slots, which says which of the two
+was allocated first, so it reads as older[i][j] = 1 when slot i is older than slot j. An allocate of
+slot s rewrites every pair that includes s, making s younger than every other slot. No release is
+needed: a slot holds no request before it is allocated, and its next allocation rewrites its pairs,
+so a stale order between free slots is never used. The oldest ready slot of a channel is
+sel[i] = ready[i] and not (OR over j of ready[j] and older[j][i]). The matrix has no reset for the
+same reason.
 
 A queue write and a pick on one slot in one cycle both take effect (count up one and down one). The
 pick reads the head entry, which is never the entry being written, because the pick only sees a slot
@@ -225,9 +225,7 @@ The delay is ``SEND_TO_WRITE`` (3, from E0 to the queue write at E3) plus ``WRIT
 the queue write to ``slot_busy`` registered in the spine), and the delay line is built from that
 parameter. A generated slot retires when its busy bits from all four partitions, as registered in the
 spine, are clear. At most one slot retires per cycle, the lowest number first, through the
-``retire_valid`` and ``retire_slot`` registers. A retire frees the slot in the intake and launches the
-release broadcast, which passes the bank registers to every partition, where the age matrix clears it
-three edges after the retire.
+``retire_valid`` and ``retire_slot`` registers. A retire frees the slot in the intake.
 
 For example, a one-sector descriptor on an idle channel with credit is sent at E0, written at E3,
 picked at E4 and shown on ``chan_valid`` from E5. ``slot_busy`` is 1 after E4 and 0 after E5, so the
@@ -239,8 +237,8 @@ On the allocate path the handshake edge A0 registers the descriptor, allocates t
 broadcast passes the bank register at A1 and the partition input register at A2, and the age matrix
 makes the slot youngest at A3. The table macros are written at A1 and the slot joins the walk queue
 at A1 or later. The slot's first queue write cannot come before A0 + 6. A freed slot is allocated
-again at the earliest in the cycle after its retire. Release and allocate share one broadcast
-pipeline, so a partition sees a slot's release before its next allocate. The last issue event of a
+again at the earliest in the cycle after its retire, and its allocate broadcast then reorders it in
+every partition. The last issue event of a
 slot reaches its context's count one cycle before the retire, so no stale event can match a later
 holder of the same slot number.
 
