@@ -1,0 +1,164 @@
+# Set-up shared by the OpenROAD stages of a block; BLOCK and BUILD come from make
+source flow/lib/platform.tcl
+source flow/$::env(BLOCK)/setup.tcl
+set build $::env(BUILD)
+set_thread_count $threads
+
+proc read_lefs {} {
+    global tech_lef vt_list macros
+    read_lef $tech_lef
+    foreach lef [kit_lefs $vt_list] {
+        read_lef $lef
+    }
+    foreach macro $macros {
+        read_lef [macro_lef $macro]
+    }
+}
+
+proc read_libs {} {
+    global vt_list macros platform_dir
+    source $platform_dir/liberty_suppressions.tcl
+    define_corners slow fast
+    foreach corner {slow fast} {
+        foreach lib [kit_libs $corner $vt_list] {
+            read_liberty -corner $corner $lib
+        }
+        foreach macro $macros {
+            read_liberty -corner $corner [macro_lib $macro]
+        }
+    }
+}
+
+proc load_stage {name} {
+    global build platform_dir dont_use signal_layers clock_layers
+    read_db $build/$name.odb
+    read_libs
+    source $platform_dir/setRC.tcl
+    set_routing_layers -signal $signal_layers -clock $clock_layers
+    set_dont_use $dont_use
+}
+
+proc save_stage {name} {
+    global build
+    write_db $build/$name.odb
+}
+
+# The block's SDC, read so that a query matching nothing stops the flow.
+# Ports that the flow leaves free are then released from case analysis, and
+# since they switch only for scan shift, their setup is timed at the shift
+# period.
+proc read_constraints {} {
+    global func_sdc flow_free_ports clock_period shift_period
+    utl::teeStringBegin
+    source $func_sdc
+    set messages [utl::teeStringEnd]
+    set misses [regexp -all -inline -line {^.*(?:not found|matched nothing|no matches).*$} $messages]
+    if {[llength $misses]} {
+        utl::error FLW 1 "$func_sdc names objects that do not exist:\n[join $misses \n]"
+    }
+    set cycles [expr {int($shift_period / $clock_period)}]
+    foreach port $flow_free_ports {
+        unset_case_analysis [get_ports $port]
+        set_multicycle_path -setup $cycles -from [get_ports $port]
+        set_multicycle_path -hold [expr {$cycles - 1}] -from [get_ports $port]
+    }
+}
+
+# Every input has a delay, every register a clock and every endpoint a
+# check, with no combinational loop. OpenSTA counts no output port among the
+# unconstrained endpoints, so each output must also show a finite slack.
+proc check_constrained {} {
+    set errors [sta::check_timing_cmd 1 1 1 1 1 1 1]
+    foreach error $errors {
+        puts [lindex $error 0]
+        foreach object [lrange $error 1 end] {
+            puts "  $object"
+        }
+    }
+    set open_outputs {}
+    foreach port [all_outputs] {
+        if {[get_property $port slack_max] eq "INF"} {
+            lappend open_outputs [get_full_name $port]
+        }
+    }
+    if {[llength $open_outputs]} {
+        puts "Unconstrained output ports: [join $open_outputs]"
+    }
+    if {[llength $errors] || [llength $open_outputs]} {
+        utl::error FLW 2 "the constraints leave part of the design untimed"
+    }
+}
+
+# Every supply pin of every instance is on a supply net of its kind.
+proc check_supplies {} {
+    set missing 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        foreach iterm [$inst getITerms] {
+            set kind [[$iterm getMTerm] getSigType]
+            if {$kind ni {POWER GROUND}} {
+                continue
+            }
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ne $kind} {
+                puts "  [$inst getName]/[[$iterm getMTerm] getName] is not on a $kind net"
+                incr missing
+            }
+        }
+    }
+    if {$missing} {
+        utl::error FLW 3 "$missing supply pins are unconnected"
+    }
+}
+
+# Macros are fixed, inside the core, on the site and row grid, in an
+# orientation that their LEF allows, and clear of each other's halos.
+proc check_macros {halo} {
+    global site_width row_height
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set core [$block getCoreArea]
+    set faults {}
+    set boxes {}
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {![$master isBlock]} {
+            continue
+        }
+        set name [$inst getName]
+        set box [$inst getBBox]
+        if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+            lappend faults "$name is not fixed"
+        }
+        if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] ||
+            [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+            lappend faults "$name lies outside the core"
+        }
+        set dx [expr {([$box xMin] - [$core xMin]) % round($site_width * $dbu)}]
+        set dy [expr {([$box yMin] - [$core yMin]) % round($row_height * $dbu)}]
+        if {$dx || $dy} {
+            lappend faults "$name is off the site or row grid"
+        }
+        set orient [$inst getOrient]
+        set symmetry {R0}
+        if {[$master getSymmetryX]} { lappend symmetry MX }
+        if {[$master getSymmetryY]} { lappend symmetry MY }
+        if {[$master getSymmetryX] && [$master getSymmetryY]} { lappend symmetry R180 }
+        if {$orient ni $symmetry} {
+            lappend faults "$name is at $orient, which its LEF does not allow"
+        }
+        set margin [expr {round($halo * $dbu)}]
+        foreach {other other_box} $boxes {
+            if {[$box xMin] - $margin < [lindex $other_box 2] && [lindex $other_box 0] < [$box xMax] + $margin &&
+                [$box yMin] - $margin < [lindex $other_box 3] && [lindex $other_box 1] < [$box yMax] + $margin} {
+                lappend faults "$name and $other overlap with their halos"
+            }
+        }
+        lappend boxes $name [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    foreach fault $faults {
+        puts "  $fault"
+    }
+    if {[llength $faults]} {
+        utl::error FLW 4 "[llength $faults] macro placement faults"
+    }
+}

@@ -1,0 +1,101 @@
+# flow targets
+
+# cri_part flow, stage by stage
+# Each stage's hash file holds the hashes of its inputs and of the previous
+# stage's hash file. It is rewritten only when that content changes, so a
+# stage is redone when its inputs change and not when their dates do.
+PART := build/cri_part
+PART_ENV := BLOCK=cri_part BUILD=$(PART)
+PART_RTL := $(shell echo 'source flow/cri_part/setup.tcl; puts [join $$rtl_files]' | tclsh)
+PART_COMMON := flow/lib/platform.tcl flow/lib/openroad.tcl flow/cri_part/setup.tcl
+PART_SDC := constraints/cri_part.func.sdc constraints/cri_part.budget.sdc
+OPENROAD := openroad -no_init -exit
+
+PART_INPUTS_1_synth := $(PART_RTL) flow/lib/platform.tcl flow/cri_part/setup.tcl flow/lib/synth.tcl
+PART_INPUTS_2_floorplan := $(PART)/1_synth.hash $(PART_COMMON) flow/lib/floorplan.tcl \
+	flow/lib/scan_swap.tcl flow/cri_part/floorplan.tcl
+PART_INPUTS_3_pdn := $(PART)/2_floorplan.hash $(PART_COMMON) flow/lib/pdn.tcl
+PART_INPUTS_4_gplace := $(PART)/3_pdn.hash $(PART_COMMON) $(PART_SDC) flow/lib/gplace.tcl \
+	flow/lib/scan_stitch.tcl
+PART_INPUTS_5_place := $(PART)/4_gplace.hash $(PART_COMMON) $(PART_SDC) flow/lib/place.tcl
+PART_INPUTS_views := $(PART)/5_place.hash $(PART_COMMON) $(PART_SDC) flow/lib/views.tcl
+PART_INPUTS_6_cts := $(PART)/5_place.hash $(PART_COMMON) $(PART_SDC) flow/lib/cts.tcl \
+	flow/cri_part/clock.tcl
+
+$(PART)/2_floorplan.hash: $(PART)/1_synth.hash
+$(PART)/3_pdn.hash: $(PART)/2_floorplan.hash
+$(PART)/4_gplace.hash: $(PART)/3_pdn.hash
+$(PART)/5_place.hash: $(PART)/4_gplace.hash
+$(PART)/views.hash: $(PART)/5_place.hash
+$(PART)/6_cts.hash: $(PART)/5_place.hash
+
+$(PART)/%.hash: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(PART_INPUTS_$*) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# A stage's log is printed in part when it fails.
+define part_stage
+	@start=$$(date +%s); \
+	$(PART_ENV) $(2) > $(PART)/$(1).log 2>&1 || { tail -30 $(PART)/$(1).log; exit 1; }; \
+	echo "cri_part: $(1) took $$(( $$(date +%s) - start )) s"
+endef
+
+$(PART)/1_synth.v: $(PART)/1_synth.hash
+	$(call part_stage,1_synth,yosys -c flow/lib/synth.tcl)
+
+$(PART)/2_floorplan.odb: $(PART)/2_floorplan.hash $(PART)/1_synth.v
+	$(call part_stage,2_floorplan,$(OPENROAD) flow/lib/floorplan.tcl)
+
+$(PART)/3_pdn.odb: $(PART)/3_pdn.hash $(PART)/2_floorplan.odb
+	$(call part_stage,3_pdn,$(OPENROAD) flow/lib/pdn.tcl)
+
+$(PART)/4_gplace.odb: $(PART)/4_gplace.hash $(PART)/3_pdn.odb
+	$(call part_stage,4_gplace,$(OPENROAD) flow/lib/gplace.tcl)
+
+$(PART)/5_place.odb: $(PART)/5_place.hash $(PART)/4_gplace.odb
+	$(call part_stage,5_place,$(OPENROAD) flow/lib/place.tcl)
+
+$(PART)/6_cts.odb: $(PART)/6_cts.hash $(PART)/5_place.odb
+	$(call part_stage,6_cts,$(OPENROAD) flow/lib/cts.tcl)
+
+# One session a corner, so that each view keeps its own corner's delays.
+$(PART)/views/cri_part.lef: $(PART)/views.hash $(PART)/5_place.odb
+	$(call part_stage,views_slow,CORNER=slow $(OPENROAD) flow/lib/views.tcl)
+	$(call part_stage,views_fast,CORNER=fast $(OPENROAD) flow/lib/views.tcl)
+
+.PHONY: cri_part-synth cri_part-floorplan cri_part-pdn cri_part-gplace cri_part-place cri_part-views \
+	cri_part-cts
+cri_part-synth: $(PART)/1_synth.v
+cri_part-floorplan: $(PART)/2_floorplan.odb
+cri_part-pdn: $(PART)/3_pdn.odb
+cri_part-gplace: $(PART)/4_gplace.odb
+cri_part-place: $(PART)/5_place.odb
+cri_part-views: $(PART)/views/cri_part.lef
+cri_part-cts: $(PART)/6_cts.odb
+
+# port budgets
+.PHONY: cri_part-budget
+cri_part-budget:
+	python3 scripts/budget.py
+
+# checks on the placed partition
+.PHONY: cri_part-check-floorplan cri_part-early cri_part-ci test-check-floorplan
+cri_part-check-floorplan: $(PART)/4_gplace.odb
+	openroad -python -exit scripts/check_floorplan.py cri_part $(PART)/4_gplace.odb
+
+cri_part-early: $(PART)/4_gplace.odb
+	signoff run signoff/cri_part.toml --early $(PART)/4_gplace.odb
+
+# the partition's bench, where it stands in the top's
+.PHONY: cri_part-bench
+cri_part-bench:
+	signoff run signoff/cri_part.toml --only lock,design,bench --out build/signoff/cri_part.bench
+
+test-check-floorplan:
+	sh tests/test_check_floorplan.sh
+
+cri_part-ci: cri_part-check-floorplan cri_part-early test-check-floorplan
+
+.PHONY: FORCE
+FORCE:
