@@ -5,6 +5,7 @@ const
   QDEPTH: 2;
   CREDIT_LIMIT: 2;
   MAX_WRITES: 3;
+  PAIRS: SLOTS * (SLOTS - 1) / 2;
 
 type
   Slot: 0..SLOTS-1;
@@ -13,6 +14,7 @@ type
   Seq: 0..MAX_WRITES-1;
   Writes: 0..MAX_WRITES;
   Credits: 0..CREDIT_LIMIT;
+  PowerUp: 0..(1 << PAIRS) - 1;
 
   Request: record
     slot: Slot;
@@ -40,10 +42,8 @@ var
   -- partition input registers
   write_in: Request;
   alloc_in: Slot;
-  release_in: Slot;
 
-  -- age matrix
-  live: array [Slot] of boolean;
+  -- age matrix, one bit per slot pair i < j
   older: array [Slot] of array [Slot] of boolean;
 
   -- queue macro and per-slot pointers
@@ -70,10 +70,32 @@ var
   -- next sequence number expected on the channel, per slot
   expected: array [Slot] of Writes;
 
+  -- allocation order of the slots the spine holds
+  spine_older: array [Slot] of array [Slot] of boolean;
+
 
 function valid(r: Request): boolean;
 begin
   return !isundefined(r.slot);
+end;
+
+function is_older(i: Slot; j: Slot): boolean;
+begin
+  if i < j then
+    return older[i][j];
+  elsif j < i then
+    return !older[j][i];
+  endif;
+  return false;
+end;
+
+function in_flight(s: Slot): boolean;
+begin
+  return count[s] != 0
+    | exists e: Pointer do valid(memory[s][e]) & memory[s][e].slot = s endexists
+    | valid(write_in) & write_in.slot = s
+    | valid(pick) & pick.slot = s
+    | valid(output) & output.slot = s;
 end;
 
 function spine_in_reset(): boolean;
@@ -93,13 +115,8 @@ begin
 end;
 
 function can_allocate(): boolean;
-var s: Slot;
 begin
-  if quiesce | spine_in_reset() | !exists i: Slot do !allocated[i] endexists then
-    return false;
-  endif;
-  s := lowest_free();
-  return isundefined(release_in) | release_in != s;
+  return !quiesce & !spine_in_reset() & exists i: Slot do !allocated[i] endexists;
 end;
 
 function can_write(s: Slot): boolean;
@@ -116,7 +133,7 @@ begin
 end;
 
 -- The spine retires a slot once every issue event is back and busy is clear.
-function can_release(s: Slot): boolean;
+function can_retire(s: Slot): boolean;
 begin
   if quiesce | spine_in_reset() | !allocated[s] then
     return false;
@@ -141,8 +158,21 @@ begin
 end;
 
 
+-- The age matrix has no reset, so every power-up pattern is a start state.
+ruleset power: PowerUp do
 startstate
+var pattern: PowerUp;
 begin
+  undefine older;
+  pattern := power;
+  for i: Slot do
+    for j: Slot do
+      if i < j then
+        older[i][j] := pattern % 2 = 1;
+        pattern := pattern / 2;
+      endif;
+    endfor;
+  endfor;
   reset_spine := false;
   core_reset := false;
   link_pin := false;
@@ -153,23 +183,19 @@ begin
   undefine spine_issue;
   undefine write_in;
   undefine alloc_in;
-  undefine release_in;
   undefine memory;
   undefine pick;
   undefine output;
   undefine issue;
   undefine expected;
+  undefine spine_older;
   for s: Slot do
     allocated[s] := false;
     spine_busy[s] := false;
-    live[s] := false;
     head[s] := 0;
     tail[s] := 0;
     count[s] := 0;
     slot_busy[s] := false;
-    for t: Slot do
-      older[s][t] := false;
-    endfor;
   endfor;
   credit_in := false;
   credit_count := 0;
@@ -177,6 +203,7 @@ begin
   credit_error := false;
   held := 0;
 end;
+endruleset;
 
 
 rule "stop traffic"
@@ -187,16 +214,16 @@ begin
 end;
 
 
--- write: 0 none, s+1 a request for slot s; release likewise
+-- write: 0 none, s+1 a request for slot s; retire likewise
 -- link: level of link_rst at the crossbar. It must stay asserted until the
 -- partition has seen it, or a request picked just before the partition's own
 -- reset is taken by a crossbar that is already out of reset.
-ruleset write: 0..SLOTS; allocate: boolean; release: 0..SLOTS; credit: boolean;
+ruleset write: 0..SLOTS; allocate: boolean; retire: 0..SLOTS; credit: boolean;
         reset: boolean; link: boolean do
 rule "clock"
     (write = 0 | can_write(write - 1))
   & (!allocate | can_allocate())
-  & (release = 0 | release != write & can_release(release - 1))
+  & (retire = 0 | retire != write & can_retire(retire - 1))
   & (quiesce ? credit = (held > 0 & !link_pin) : !credit | held > 0 & !link_pin)
   & (!reset | !quiesce & !spine_in_reset())
   & (link_pin ? link = !link_reset : !link | !quiesce & !link_reset)
@@ -206,6 +233,8 @@ var
   count_before: array [Slot] of Depth;
   issue_before: Slot;
   winner: Slot;
+  selected: 0..SLOTS;
+  free: Slot;
   picked: boolean;
   request: Request;
   s: Slot;
@@ -214,6 +243,14 @@ begin
   count_before := count;
   if !isundefined(issue) then
     issue_before := issue;
+  endif;
+
+  -- The allocate in the input register rewrites the slot's age pairs at
+  -- this edge, which is only safe while the slot has no request here.
+  if !isundefined(alloc_in) then
+    if in_flight(alloc_in) then
+      error "age matrix reorders a slot that still has a request";
+    endif;
   endif;
 
   -- crossbar: credit return, then the request on the channel
@@ -245,18 +282,20 @@ begin
   endif;
 
   -- pick: oldest ready slot, never in either reset
+  -- The pair bits never select two slots. With no select line the chosen
+  -- slot would be slot 0, whether or not it has a request.
   picked := false;
-  if !core_reset & !link_reset & credit_ok then
+  if !core_reset & !link_reset & credit_ok & exists i: Slot do count[i] != 0 endexists then
+    selected := 0;
+    winner := 0;
     for i: Slot do
-      if count[i] != 0 & !exists j: Slot do count[j] != 0 & older[j][i] endexists then
-        if !isundefined(winner) then
-          error "age matrix selects two slots";
-        endif;
+      if count[i] != 0 & !exists j: Slot do count[j] != 0 & is_older(j, i) endexists then
+        selected := selected + 1;
         winner := i;
       endif;
     endfor;
-    if isundefined(winner) & exists i: Slot do count[i] != 0 endexists then
-      error "age matrix selects no slot";
+    if selected = 0 then
+      error "pick chooses a slot that has no request";
     endif;
   endif;
   if link_reset then
@@ -269,15 +308,24 @@ begin
   undefine issue;
   if !isundefined(winner) then
     s := winner;
-    if !live[s] then
-      error "pick from a slot that is not allocated in the partition";
-    endif;
     if !valid(memory[s][head[s]]) then
       error "pick reads an empty or unwritten entry";
     endif;
     if memory[s][head[s]].slot != s then
       error "pick reads another slot's entry";
     endif;
+
+    -- Requests of dropped descriptors have no allocation order to keep.
+    if !memory[s][head[s]].orphan then
+      for r: Slot do
+        if r != s & count[r] != 0 then
+          if spine_older[r][s] then
+            error "pick passes over a slot allocated earlier";
+          endif;
+        endif;
+      endfor;
+    endif;
+
     picked := true;
     pick := memory[s][head[s]];
     undefine memory[s][head[s]];
@@ -314,9 +362,6 @@ begin
   -- queue write at the tail
   if valid(write_in) & !core_reset then
     s := write_in.slot;
-    if !live[s] then
-      error "queue write for a slot the partition has not allocated";
-    endif;
     if count_before[s] = QDEPTH | valid(memory[s][tail[s]]) then
       error "queue write over an entry that still holds a request";
     endif;
@@ -330,51 +375,31 @@ begin
     slot_busy[i] := !core_reset & count_before[i] != 0;
   endfor;
 
-  -- age matrix
-  if !core_reset & !isundefined(release_in) then
-    s := release_in;
-    if !live[s] then
-      error "release for a slot that is not allocated in the partition";
-    endif;
-    if count[s] != 0 then
-      error "release while the slot still has queued requests";
-    endif;
-    live[s] := false;
-    for j: Slot do
-      older[s][j] := false;
-      older[j][s] := false;
-    endfor;
-  endif;
-  if !core_reset & !isundefined(alloc_in) then
+  -- age matrix, not reset: the allocated slot becomes younger than all others
+  if !isundefined(alloc_in) then
     s := alloc_in;
-    if live[s] then
-      error "allocate for a slot that is still allocated in the partition";
-    endif;
     for j: Slot do
-      older[s][j] := false;
-      older[j][s] := live[j];
+      if j < s then
+        older[j][s] := true;
+      elsif s < j then
+        older[s][j] := false;
+      endif;
     endfor;
-    live[s] := true;
   endif;
 
-  -- core reset leaves pick, output and credit state alone
+  -- core reset clears the queue pointers only
   if core_reset then
     undefine memory;
     for i: Slot do
-      live[i] := false;
       head[i] := 0;
       tail[i] := 0;
       count[i] := 0;
-      for j: Slot do
-        older[i][j] := false;
-      endfor;
     endfor;
   endif;
 
   -- spine: issue events come back two edges after the pick
   undefine write_in;
   undefine alloc_in;
-  undefine release_in;
   if spine_in_reset() | reset then
     -- Requests still in the partition belong to dropped descriptors. They
     -- leave and take credits, so they are marked and only counted.
@@ -391,6 +416,7 @@ begin
     undefine written;
     undefine expected;
     undefine spine_issue;
+    undefine spine_older;
   else
     if !isundefined(spine_issue) then
       s := spine_issue;
@@ -409,17 +435,34 @@ begin
     endif;
     spine_busy := busy_before;
 
-    if release > 0 then
-      s := release - 1;
-      release_in := s;
+    -- A retired slot can be allocated again from the next edge on.
+    if allocate then
+      free := lowest_free();
+    endif;
+
+    if retire > 0 then
+      s := retire - 1;
       allocated[s] := false;
       undefine outstanding[s];
       undefine written[s];
       undefine expected[s];
+      for j: Slot do
+        undefine spine_older[s][j];
+        undefine spine_older[j][s];
+      endfor;
     endif;
 
     if allocate then
-      s := lowest_free();
+      s := free;
+      if in_flight(s) then
+        error "slot reallocated while a request of its last owner is in flight";
+      endif;
+      for j: Slot do
+        if allocated[j] then
+          spine_older[j][s] := true;
+          spine_older[s][j] := false;
+        endif;
+      endfor;
       alloc_in := s;
       allocated[s] := true;
       outstanding[s] := 0;

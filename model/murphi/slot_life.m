@@ -8,6 +8,7 @@ const
   CREDIT_LIMIT: 1;
   MAX_SECTORS: 3;
   RETIRE_DELAY: 5;
+  PAIRS: SLOTS * (SLOTS - 1) / 2;
 
 type
   Slot: 0..SLOTS-1;
@@ -19,6 +20,7 @@ type
   Entry: 0..QDEPTH-1;
   Credits: 0..CREDIT_LIMIT+1;
   Timer: 1..RETIRE_DELAY;
+  PowerUp: 0..(1 << PAIRS) - 1;
 
   Request: record
     slot: Slot;
@@ -59,16 +61,12 @@ var
   bank: array [Channel] of Request;
   part_in: array [Channel] of Request;
 
-  -- broadcasts: intake register, bank, partition input
+  -- allocate broadcast: intake register, bank, partition input
   alloc_out: Slot;
   alloc_bank: Slot;
   alloc_in: Slot;
-  release_out: Slot;
-  release_bank: Slot;
-  release_in: Slot;
 
-  -- partition
-  live: array [Slot] of boolean;
+  -- partition, with one age bit per slot pair i < j
   older: array [Slot] of array [Slot] of boolean;
   queue: array [Channel] of array [Slot] of array [Entry] of Request;
   count: array [Channel] of array [Slot] of Depth;
@@ -91,6 +89,7 @@ var
   sent: array [Slot] of Length;
   left: array [Slot] of Length;
   last_seq: array [Slot] of array [Channel] of Seq;
+  intake_older: array [Slot] of array [Slot] of boolean;
 
 
 function valid(r: Request): boolean;
@@ -101,6 +100,16 @@ end;
 function holds(r: Request; s: Slot): boolean;
 begin
   return valid(r) & r.slot = s;
+end;
+
+function is_older(i: Slot; j: Slot): boolean;
+begin
+  if i < j then
+    return older[i][j];
+  elsif j < i then
+    return !older[j][i];
+  endif;
+  return false;
 end;
 
 function spine_in_reset(): boolean;
@@ -167,8 +176,21 @@ begin
 end;
 
 
+-- The age matrix has no reset, so every power-up pattern is a start state.
+ruleset power: PowerUp do
 startstate
+var pattern: PowerUp;
 begin
+  undefine older;
+  pattern := power;
+  for i: Slot do
+    for j: Slot do
+      if i < j then
+        older[i][j] := pattern % 2 = 1;
+        pattern := pattern / 2;
+      endif;
+    endfor;
+  endfor;
   reset_spine := false;
   reset_bank := false;
   reset_part := false;
@@ -190,9 +212,6 @@ begin
   undefine alloc_out;
   undefine alloc_bank;
   undefine alloc_in;
-  undefine release_out;
-  undefine release_bank;
-  undefine release_in;
   undefine queue;
   undefine pick;
   undefine output;
@@ -201,15 +220,12 @@ begin
   undefine sent;
   undefine left;
   undefine last_seq;
+  undefine intake_older;
   for s: Slot do
     allocated[s] := false;
     generated[s] := false;
-    live[s] := false;
     slot_busy[s] := false;
     spine_busy[s] := false;
-    for t: Slot do
-      older[s][t] := false;
-    endfor;
   endfor;
   for ch: Channel do
     credit_in[ch] := false;
@@ -221,6 +237,7 @@ begin
     endfor;
   endfor;
 end;
+endruleset;
 
 
 rule "stop traffic"
@@ -253,6 +270,8 @@ var
   loading: Context;
   picked: array [Channel] of boolean;
   winner: Slot;
+  selected: 0..SLOTS;
+  retired: boolean;
   credit: array [Channel] of boolean;
   next: array [Context] of Channel;
   request: Request;
@@ -277,6 +296,15 @@ begin
       loading := k;
     endif;
   endfor;
+
+  -- The allocate in the partition input register rewrites the slot's age
+  -- pairs at this edge, which is only safe while nothing of the slot's last
+  -- owner is left in the pipeline.
+  if !isundefined(alloc_in) then
+    if stage_holds(alloc_in) then
+      error "age matrix reorders a slot that still has a request or event in flight";
+    endif;
+  endif;
 
   -- crossbar takes the output and returns credits
   for c: Channel do
@@ -309,32 +337,41 @@ begin
   endfor;
 
   -- pick: oldest ready slot while credit is available
+  -- The pair bits never select two slots. With no select line the chosen
+  -- slot would be slot 0, whether or not it has a request.
   for c: Channel do
     picked[c] := false;
-    undefine winner;
-    if !part_reset & credit_ok[c] then
-      for i: Slot do
-        if count[c][i] != 0 & !exists j: Slot do count[c][j] != 0 & older[j][i] endexists then
-          if !isundefined(winner) then
-            error "age matrix selects two slots";
-          endif;
-          winner := i;
-        endif;
-      endfor;
-      if exists i: Slot do count[c][i] != 0 endexists & isundefined(winner) then
-        error "age matrix selects no slot";
-      endif;
-    endif;
     output[c] := pick[c];
     undefine pick[c];
     undefine issue[c];
-    if !isundefined(winner) then
-      if !live[winner] then
-        error "pick from a slot that is not allocated in the partition";
+    if !part_reset & credit_ok[c] & exists i: Slot do count[c][i] != 0 endexists then
+      selected := 0;
+      winner := 0;
+      for i: Slot do
+        if count[c][i] != 0
+           & !exists j: Slot do count[c][j] != 0 & is_older(j, i) endexists then
+          selected := selected + 1;
+          winner := i;
+        endif;
+      endfor;
+      if selected = 0 then
+        error "pick chooses a slot that has no request";
       endif;
       if !holds(queue[c][winner][0], winner) then
         error "pick reads an empty entry or another slot's entry";
       endif;
+
+      -- Requests of dropped descriptors have no allocation order to keep.
+      if !queue[c][winner][0].orphan then
+        for r: Slot do
+          if r != winner & count[c][r] != 0 then
+            if intake_older[r][winner] then
+              error "pick passes over a slot allocated earlier";
+            endif;
+          endif;
+        endfor;
+      endif;
+
       picked[c] := true;
       pick[c] := queue[c][winner][0];
       issue[c] := winner;
@@ -371,9 +408,6 @@ begin
   for c: Channel do
     if valid(part_in[c]) & !part_reset then
       s := part_in[c].slot;
-      if !live[s] then
-        error "queue write for a slot the partition has not allocated";
-      endif;
       if count_before[c][s] = QDEPTH then
         error "queue write over an entry that still holds a request";
       endif;
@@ -388,49 +422,26 @@ begin
     slot_busy[i] := !part_reset & exists c: Channel do count_before[c][i] != 0 endexists;
   endfor;
 
-  -- age matrix
-  if !part_reset & !isundefined(release_in) then
-    s := release_in;
-    if !live[s] then
-      error "release for a slot that is not allocated in the partition";
-    endif;
-    if exists c: Channel do count[c][s] != 0 endexists then
-      error "release while the slot still has queued requests";
-    endif;
-    live[s] := false;
-    for j: Slot do
-      older[s][j] := false;
-      older[j][s] := false;
-    endfor;
-  endif;
-  if !part_reset & !isundefined(alloc_in) then
+  -- age matrix, not reset: the allocated slot becomes younger than all others
+  if !isundefined(alloc_in) then
     s := alloc_in;
-    if live[s] then
-      error "allocate for a slot that is still allocated in the partition";
-    endif;
     for j: Slot do
-      older[s][j] := false;
-      older[j][s] := live[j];
+      if j < s then
+        older[j][s] := true;
+      elsif s < j then
+        older[s][j] := false;
+      endif;
     endfor;
-    live[s] := true;
   endif;
 
   -- partition input registers
   part_in := bank;
   if isundefined(alloc_bank) then undefine alloc_in; else alloc_in := alloc_bank; endif;
-  if isundefined(release_bank) then undefine release_in; else release_in := release_bank; endif;
 
-  -- core reset inside the partition
+  -- core reset inside the partition clears the queues only
   if part_reset then
-    undefine part_in;
-    undefine alloc_in;
-    undefine release_in;
     undefine queue;
     for i: Slot do
-      live[i] := false;
-      for j: Slot do
-        older[i][j] := false;
-      endfor;
       for c: Channel do
         count[c][i] := 0;
       endfor;
@@ -442,8 +453,6 @@ begin
   undefine lane;
   if isundefined(alloc_out) then undefine alloc_bank; else alloc_bank := alloc_out; endif;
   undefine alloc_out;
-  if isundefined(release_out) then undefine release_bank; else release_bank := release_out; endif;
-  undefine release_out;
 
   if core_reset then
     -- Requests left in the partition belong to dropped descriptors. They
@@ -460,7 +469,6 @@ begin
     endfor;
     undefine bank;
     undefine alloc_bank;
-    undefine release_bank;
     undefine spine_issue;
     undefine length;
     undefine intake;
@@ -476,6 +484,7 @@ begin
     undefine sent;
     undefine left;
     undefine last_seq;
+    undefine intake_older;
     for i: Slot do
       allocated[i] := false;
       generated[i] := false;
@@ -483,21 +492,26 @@ begin
     endfor;
   else
     -- retire: lowest generated slot that no partition reports busy
+    retired := false;
     for i: Slot do
-      if isundefined(release_out) & generated[i] & !spine_busy[i] then
+      if !retired & generated[i] & !spine_busy[i] then
         if !allocated[i] then
           error "retire of a free slot";
         endif;
         if sent[i] != length[i] | left[i] != sent[i] then
           error "retire before the slot's last request left";
         endif;
-        release_out := i;
+        retired := true;
         allocated[i] := false;
         generated[i] := false;
         undefine length[i];
         undefine sent[i];
         undefine left[i];
         undefine last_seq[i];
+        for j: Slot do
+          undefine intake_older[i][j];
+          undefine intake_older[j][i];
+        endfor;
       endif;
     endfor;
 
@@ -628,6 +642,12 @@ begin
           if ctx_slot[k] = s then
             error "slot reallocated while a context walks it";
           endif;
+        endif;
+      endfor;
+      for j: Slot do
+        if allocated[j] then
+          intake_older[j][s] := true;
+          intake_older[s][j] := false;
         endif;
       endfor;
       allocated[s] := true;
