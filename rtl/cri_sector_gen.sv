@@ -1,8 +1,9 @@
-// Sector generator: four walker contexts, the lane fill and the lane registers.
-// A free context takes the next slot from the walk queue and reads its
-// descriptor from the table, one load per cycle. Contexts keep their load order
-// as an age matrix, and each cycle the arbiter fills the four lanes from their
-// offers. The lane registers are the send edge of the request pipeline.
+// Sector generator: four walker contexts, two producers, the lane fill and the
+// lane registers. A free context takes the next slot from the walk queue and
+// reads its descriptor from the table, one load per cycle. Producer p serves one
+// of contexts 2p and 2p+1 a cycle, chosen a cycle ahead, and each cycle the
+// arbiter fills the four lanes from the offers of all four contexts in age
+// order. The lane registers are the send edge of the request pipeline.
 module cri_sector_gen
   import cri_pkg::*;
 (
@@ -40,33 +41,115 @@ module cri_sector_gen
   logic [NCTX-1:0]               load;
   logic [NCTX-1:0]               active;
   logic [NCTX-1:0]               empty_mark;
+  logic [NCTX-1:0]               producing_next;
+  logic [NCTX-1:0]               room_next;
   logic [NCTX*NLANES-1:0]        sent;
   logic [NCTX*NLANES-1:0]        offer;
   logic [NCTX*NLANES*CHAN_W-1:0] chan_view;
-  logic [2:0]                    head [NCTX];
-  logic [8*ADDR_W-1:0]           buffer_address [NCTX];
-  logic [7:0]                    buffer_last [NCTX];
+  logic [NLANES*12-1:0]          view_entry [NCTX];
+  logic [12*ADDR_W-1:0]          buffer_address [NCTX];
+  logic [11:0]                   buffer_last [NCTX];
   logic [SLOT_W-1:0]             context_slot [NCTX];
   logic [ATTR_W-1:0]             context_attr [NCTX];
   logic                          load_valid_q;
   logic [1:0]                    load_context_q;
   logic [SLOT_W-1:0]             load_slot_q;
 
+  // producers, one for each pair of contexts
+  logic [1:0]                 served_q [2];
+  logic [1:0]                 init_q;
+  logic [NCTX-1:0]            served [2];
+  logic [NCTX*ROWLEN_W-1:0]   walk_length;
+  logic [NCTX*STRIDE_W-1:0]   walk_stride;
+  logic [NCTX*ADDR_W-1:0]     walk_cursor;
+  logic [NCTX*ROWLEN_W-1:0]   walk_remain;
+  logic [NCTX*ROWCNT_W-1:0]   walk_rows_left;
+  logic [NCTX*ADDR_W-1:0]     walk_row1;
+  logic [NCTX*ADDR_W-1:0]     walk_row2;
+  logic [NCTX*ADDR_W-1:0]     walk_row3;
+  logic [2*NLANES*ADDR_W-1:0] group_address;
+  logic [2*NLANES*CHAN_W-1:0] group_chan;
+  logic [2*NLANES-1:0]        group_last;
+  logic [5:0]                 group_size;
+  logic [1:0]                 next_exists;
+  logic [2*ADDR_W-1:0]        cursor_next;
+  logic [2*ROWLEN_W-1:0]      remain_next;
+  logic [2*ROWCNT_W-1:0]      rows_left_next;
+  logic [2*ADDR_W-1:0]        row1_next;
+  logic [2*ADDR_W-1:0]        row2_next;
+  logic [2*ADDR_W-1:0]        row3_next;
+
+  // A producer's select names only the two contexts of its pair, so the state
+  // mux inside it keeps two inputs after synthesis.
+  for (genvar p = 0; p < 2; p++) begin : g_producer
+    always_comb begin
+      served[p] = '0;
+      served[p][2*p +: 2] = served_q[p];
+    end
+
+    cri_producer u_producer (
+      .served         (served[p]),
+      .init           (init_q[p]),
+      .masks          (masks),
+      .length         (walk_length),
+      .stride         (walk_stride),
+      .cursor         (walk_cursor),
+      .remain         (walk_remain),
+      .rows_left      (walk_rows_left),
+      .row1           (walk_row1),
+      .row2           (walk_row2),
+      .row3           (walk_row3),
+      .group_address  (group_address[NLANES*ADDR_W*p +: NLANES*ADDR_W]),
+      .group_chan     (group_chan[NLANES*CHAN_W*p +: NLANES*CHAN_W]),
+      .group_last     (group_last[NLANES*p +: NLANES]),
+      .group_size     (group_size[3*p +: 3]),
+      .next_exists    (next_exists[p]),
+      .cursor_next    (cursor_next[ADDR_W*p +: ADDR_W]),
+      .remain_next    (remain_next[ROWLEN_W*p +: ROWLEN_W]),
+      .rows_left_next (rows_left_next[ROWCNT_W*p +: ROWCNT_W]),
+      .row1_next      (row1_next[ADDR_W*p +: ADDR_W]),
+      .row2_next      (row2_next[ADDR_W*p +: ADDR_W]),
+      .row3_next      (row3_next[ADDR_W*p +: ADDR_W])
+    );
+  end
+
   for (genvar c = 0; c < NCTX; c++) begin : g_context
     cri_walker u_walker (
       .clk            (clk),
       .rst_n          (rst_n),
       .scan_en        (scan_en),
-      .masks          (masks),
       .load           (load[c]),
       .load_slot      (load_slot_q),
       .load_desc      (table_data),
+      .served         (served_q[c/2][c%2]),
+      .init           (init_q[c/2]),
+      .group_address  (group_address[NLANES*ADDR_W*(c/2) +: NLANES*ADDR_W]),
+      .group_chan     (group_chan[NLANES*CHAN_W*(c/2) +: NLANES*CHAN_W]),
+      .group_last     (group_last[NLANES*(c/2) +: NLANES]),
+      .group_size     (group_size[3*(c/2) +: 3]),
+      .next_exists    (next_exists[c/2]),
+      .cursor_next    (cursor_next[ADDR_W*(c/2) +: ADDR_W]),
+      .remain_next    (remain_next[ROWLEN_W*(c/2) +: ROWLEN_W]),
+      .rows_left_next (rows_left_next[ROWCNT_W*(c/2) +: ROWCNT_W]),
+      .row1_next      (row1_next[ADDR_W*(c/2) +: ADDR_W]),
+      .row2_next      (row2_next[ADDR_W*(c/2) +: ADDR_W]),
+      .row3_next      (row3_next[ADDR_W*(c/2) +: ADDR_W]),
+      .length         (walk_length[ROWLEN_W*c +: ROWLEN_W]),
+      .stride         (walk_stride[STRIDE_W*c +: STRIDE_W]),
+      .cursor         (walk_cursor[ADDR_W*c +: ADDR_W]),
+      .remain         (walk_remain[ROWLEN_W*c +: ROWLEN_W]),
+      .rows_left      (walk_rows_left[ROWCNT_W*c +: ROWCNT_W]),
+      .row1           (walk_row1[ADDR_W*c +: ADDR_W]),
+      .row2           (walk_row2[ADDR_W*c +: ADDR_W]),
+      .row3           (walk_row3[ADDR_W*c +: ADDR_W]),
+      .producing_next (producing_next[c]),
+      .room_next      (room_next[c]),
       .sent           (sent[NLANES*c +: NLANES]),
       .offer          (offer[NLANES*c +: NLANES]),
       .chan_view      (chan_view[NLANES*CHAN_W*c +: NLANES*CHAN_W]),
       .event_valid    (event_valid),
       .event_slot     (event_slot),
-      .head           (head[c]),
+      .view_entry     (view_entry[c]),
       .buffer_address (buffer_address[c]),
       .buffer_last    (buffer_last[c]),
       .slot           (context_slot[c]),
@@ -78,16 +161,31 @@ module cri_sector_gen
     assign load[c] = load_valid_q && (load_context_q == 2'(c));
   end
 
-  // context load: table read at one edge, context registers at the next
+  // Context load: table read at one edge, context registers at the next. A
+  // free context whose pair is idle is taken first, to spread the work over
+  // both producers.
   logic [NCTX-1:0] free;
+  logic [NCTX-1:0] idle_pair;
   logic [1:0]      free_context;
 
   always_comb begin
+    for (int c = 0; c < NCTX; c++) begin
+      free[c] = !active[c] && !load[c];
+    end
+    for (int c = 0; c < NCTX; c++) begin
+      idle_pair[c] = free[c] && free[c ^ 1];
+    end
     free_context = '0;
     for (int c = NCTX - 1; c >= 0; c--) begin
-      free[c] = !active[c] && !load[c];
       if (free[c]) begin
         free_context = 2'(c);
+      end
+    end
+    if (|idle_pair) begin
+      for (int c = NCTX - 1; c >= 0; c--) begin
+        if (idle_pair[c]) begin
+          free_context = 2'(c);
+        end
       end
     end
   end
@@ -109,17 +207,22 @@ module cri_sector_gen
     load_slot_q <= queue_slot;
   end
 
-  // age order: older_q[a][b] is set when context a was loaded before context b
+  // Age order by load: a loaded context becomes the youngest of all four, so
+  // the order stays total and an idle context simply offers nothing.
+  // older_q[a][b] is set when context a was loaded before context b, and rank
+  // r is held by context c when rank_q[r][c] is set.
   logic [NCTX-1:0] older_q [NCTX];
-  logic [NCTX*NCTX-1:0] rank_context;
+  logic [NCTX-1:0] rank_q [NCTX];
+  logic [NCTX-1:0] rank_next [NCTX];
+  logic [NCTX-1:0] loaded_rank;
 
   always_ff @(posedge clk) begin
     for (int a = 0; a < NCTX; a++) begin
       for (int b = 0; b < NCTX; b++) begin
         if (!rst_n) begin
-          older_q[a][b] <= 1'b0;
+          older_q[a][b] <= (a < b);
         end else if (load[b]) begin
-          older_q[a][b] <= active[a] && (a != b);
+          older_q[a][b] <= (a != b);
         end else if (load[a]) begin
           older_q[a][b] <= 1'b0;
         end
@@ -128,27 +231,77 @@ module cri_sector_gen
   end
 
   always_comb begin
-    rank_context = '0;
-    for (int c = 0; c < NCTX; c++) begin
-      logic [1:0] rank;
-      rank = '0;
-      for (int a = 0; a < NCTX; a++) begin
-        rank = rank + {1'b0, active[a] && older_q[a][c]};
+    for (int r = 0; r < NCTX; r++) begin
+      loaded_rank[r] = |(rank_q[r] & load);
+    end
+    for (int r = 0; r < NCTX; r++) begin
+      logic at_or_above;
+      at_or_above = 1'b0;
+      for (int q = 0; q <= r; q++) begin
+        at_or_above = at_or_above | loaded_rank[q];
       end
-      if (active[c]) begin
-        rank_context[NCTX*rank + c] = 1'b1;
+      if (r == NCTX - 1) begin
+        rank_next[r] = at_or_above ? load : rank_q[r];
+      end else begin
+        rank_next[r] = at_or_above ? rank_q[r+1] : rank_q[r];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int r = 0; r < NCTX; r++) begin
+      if (!rst_n) begin
+        rank_q[r] <= NCTX'(1) << r;
+      end else begin
+        rank_q[r] <= rank_next[r];
+      end
+    end
+  end
+
+  // Producer select for the next cycle, within each pair: the init cycle of a
+  // context loaded now comes first, then the older context that still produces
+  // and is sure to have room for a group.
+  logic [NCTX-1:0] candidate;
+  logic [NCTX-1:0] choice;
+
+  always_comb begin
+    for (int c = 0; c < NCTX; c++) begin
+      candidate[c] = producing_next[c] && room_next[c];
+    end
+    for (int c = 0; c < NCTX; c++) begin
+      choice[c] = candidate[c] && !(candidate[c ^ 1] && older_q[c ^ 1][c]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < 2; p++) begin
+      if (!rst_n) begin
+        served_q[p] <= '0;
+        init_q[p] <= 1'b0;
+      end else begin
+        served_q[p] <= (|load[2*p +: 2]) ? load[2*p +: 2] : choice[2*p +: 2];
+        init_q[p] <= |load[2*p +: 2];
       end
     end
   end
 
   // lane fill
+  logic [NCTX*NCTX-1:0]          rank_context;
   logic [NLANES*NCTX*NLANES-1:0] lane_select;
+  logic [NLANES-1:0]             lane_fill;
+
+  always_comb begin
+    for (int r = 0; r < NCTX; r++) begin
+      rank_context[NCTX*r +: NCTX] = rank_q[r];
+    end
+  end
 
   cri_lane_arbiter u_arbiter (
     .rank_context (rank_context),
     .offer        (offer),
     .chan_view    (chan_view),
     .sent         (sent),
+    .lane_valid   (lane_fill),
     .lane_select  (lane_select)
   );
 
@@ -162,7 +315,7 @@ module cri_sector_gen
 
   always_comb begin
     for (int l = 0; l < NLANES; l++) begin
-      lane_valid_next[l] = 1'b0;
+      lane_valid_next[l] = lane_fill[l];
       lane_chan_next[l] = '0;
       lane_address_next[l] = '0;
       lane_slot_next[l] = '0;
@@ -171,7 +324,6 @@ module cri_sector_gen
       for (int c = 0; c < NCTX; c++) begin
         logic context_hit;
         context_hit = |lane_select[(l*NCTX + c)*NLANES +: NLANES];
-        lane_valid_next[l] = lane_valid_next[l] | context_hit;
         if (context_hit) begin
           lane_slot_next[l] = lane_slot_next[l] | context_slot[c];
           lane_attr_next[l] = lane_attr_next[l] | context_attr[c];
@@ -181,12 +333,15 @@ module cri_sector_gen
             lane_chan_next[l] = lane_chan_next[l] | chan_view[(NLANES*c + k)*CHAN_W +: CHAN_W];
           end
         end
-        // The select is rotated onto the physical buffer entries, so the
+        // The select is turned onto the physical buffer entries, so the
         // address is taken straight from the entry that holds it.
-        for (int e = 0; e < 8; e++) begin
-          logic [2:0] entry_index;
-          entry_index = 3'(e) - head[c];
-          if ((entry_index < 3'(NLANES)) && lane_select[(l*NCTX + c)*NLANES + 32'(entry_index)]) begin
+        for (int e = 0; e < 12; e++) begin
+          logic entry_hit;
+          entry_hit = 1'b0;
+          for (int k = 0; k < NLANES; k++) begin
+            entry_hit = entry_hit | (lane_select[(l*NCTX + c)*NLANES + k] & view_entry[c][12*k + e]);
+          end
+          if (entry_hit) begin
             lane_address_next[l] = lane_address_next[l] | buffer_address[c][ADDR_W*e +: ADDR_W];
             lane_last_next[l] = lane_last_next[l] | buffer_last[c][e];
           end

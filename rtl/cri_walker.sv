@@ -1,19 +1,16 @@
 // One walker context of the sector generator.
-// A load takes a descriptor from the table, one init cycle sets up the starts of
-// the next three rows, and from then on the producer hashes the next four
-// sectors of the walk each cycle and writes them as one group into half of an
-// eight-entry buffer, whenever at most four sectors stay buffered after this
-// cycle's sends. The arbiter sees the oldest four entries through a registered
-// channel view, and the context counts its requests outstanding per channel.
+// A load takes a descriptor from the table. The producer of its pair then serves
+// the context, first for one init cycle and later one group at a time, writing the
+// next four sectors of its walk into one bank of a twelve-entry buffer and
+// returning the walk state after them. The arbiter sees the oldest four entries
+// through a registered channel view, and the context counts its requests
+// outstanding per channel.
 module cri_walker
   import cri_pkg::*;
 (
   input  logic                      clk,
   input  logic                      rst_n,
   input  logic                      scan_en,
-
-  // configuration
-  input  logic [NMASKS*MASK_W-1:0]  masks,
 
   // load from the descriptor table
   input  logic                      load,
@@ -22,6 +19,31 @@ module cri_walker
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [DESC_W-1:0]         load_desc,
   /* verilator lint_on UNUSEDSIGNAL */
+
+  // producer
+  input  logic                      served,
+  input  logic                      init,
+  input  logic [NLANES*ADDR_W-1:0]  group_address,
+  input  logic [NLANES*CHAN_W-1:0]  group_chan,
+  input  logic [NLANES-1:0]         group_last,
+  input  logic [2:0]                group_size,
+  input  logic                      next_exists,
+  input  logic [ADDR_W-1:0]         cursor_next,
+  input  logic [ROWLEN_W-1:0]       remain_next,
+  input  logic [ROWCNT_W-1:0]       rows_left_next,
+  input  logic [ADDR_W-1:0]         row1_next,
+  input  logic [ADDR_W-1:0]         row2_next,
+  input  logic [ADDR_W-1:0]         row3_next,
+  output logic [ROWLEN_W-1:0]       length,
+  output logic [STRIDE_W-1:0]       stride,
+  output logic [ADDR_W-1:0]         cursor,
+  output logic [ROWLEN_W-1:0]       remain,
+  output logic [ROWCNT_W-1:0]       rows_left,
+  output logic [ADDR_W-1:0]         row1,
+  output logic [ADDR_W-1:0]         row2,
+  output logic [ADDR_W-1:0]         row3,
+  output logic                      producing_next,
+  output logic                      room_next,
 
   // arbitration
   input  logic [NLANES-1:0]         sent,
@@ -33,9 +55,9 @@ module cri_walker
   input  logic [NCHAN*SLOT_W-1:0]   event_slot,
 
   // buffer contents for the lane registers
-  output logic [2:0]                head,
-  output logic [8*ADDR_W-1:0]       buffer_address,
-  output logic [7:0]                buffer_last,
+  output logic [NLANES*12-1:0]      view_entry,
+  output logic [12*ADDR_W-1:0]      buffer_address,
+  output logic [11:0]               buffer_last,
   output logic [SLOT_W-1:0]         slot,
   output logic [ATTR_W-1:0]         attributes,
 
@@ -44,31 +66,46 @@ module cri_walker
   output logic                      empty_mark
 );
 
-  localparam int UPPER_W = ADDR_W - 2;
-
   // descriptor fields
-  logic [ADDR_W-1:0]   desc_base;
-  logic [STRIDE_W-1:0] desc_stride;
   logic [ROWLEN_W-1:0] desc_length;
   logic [ROWCNT_W-1:0] desc_rows;
   logic                desc_empty;
 
-  assign desc_base = load_desc[47:5];
-  assign desc_stride = load_desc[79:53];
   assign desc_length = load_desc[91:80];
   assign desc_rows = load_desc[103:92];
   assign desc_empty = (desc_length == '0) || (desc_rows == '0);
 
   // control state
   logic       active_q;
-  logic       init_q;
   logic       producing_q;
   logic       empty_mark_q;
-  logic [2:0] head_q;
+  logic [3:0] head_q;
   logic [3:0] count_q;
-  logic       write_half_q;
+  logic [1:0] write_bank_q;
+  logic       write;
 
-  // walk state
+  // A served context writes its group at the next edge. The select that
+  // served it already made sure that the target bank is free.
+  assign write = served && !init && producing_q;
+
+  // send count, from the thermometer code of the sent entries
+  logic [2:0]  send_count;
+  logic [4:0]  send_hot;
+
+  always_comb begin
+    send_count = '0;
+    for (int k = 0; k < NLANES; k++) begin
+      send_count = send_count + {2'b0, sent[k]};
+    end
+    send_hot[0] = !sent[0];
+    for (int s = 1; s < NLANES; s++) begin
+      send_hot[s] = sent[s-1] && !sent[s];
+    end
+    send_hot[NLANES] = sent[NLANES-1];
+  end
+
+  // walk state, written at load and whenever a producer serves the context
+  logic                walk_clk;
   logic [SLOT_W-1:0]   slot_q;
   logic [ATTR_W-1:0]   attr_q;
   logic [ROWLEN_W-1:0] length_q;
@@ -80,337 +117,45 @@ module cri_walker
   logic [ADDR_W-1:0]   row2_q;
   logic [ADDR_W-1:0]   row3_q;
 
-  // sector buffer
-  logic [ADDR_W-1:0]   buf_address_q [8];
-  logic [CHAN_W-1:0]   buf_chan_q [8];
-  logic                buf_last_q [8];
-  logic [CHAN_W-1:0]   chan_view_q [NLANES];
-
-  // outstanding requests per channel, 0 to QDEPTH
-  logic [QCOUNT_W-1:0] outstanding_q [NCHAN];
-
-  // send count
-  logic [2:0] send_count;
-
-  always_comb begin
-    send_count = '0;
-    for (int k = 0; k < NLANES; k++) begin
-      send_count = send_count + {2'b0, sent[k]};
-    end
-  end
-
-  // small comparisons on the walk state
-  logic remain_ge2;
-  logic remain_ge3;
-  logic remain_ge4;
-  logic remain_ge5;
-  logic remain_is1;
-  logic remain_is2;
-  logic remain_is3;
-  logic remain_is4;
-  logic length_is1;
-  logic length_is2;
-  logic length_is3;
-  logic length_ge3;
-  logic length_ge4;
-  logic rows_ge1;
-  logic rows_ge2;
-  logic rows_ge3;
-  logic rows_ge4;
-  logic remain_high;
-  logic length_high;
-  logic rows_high;
-
-  assign remain_high = |remain_q[ROWLEN_W-1:3];
-  assign length_high = |length_q[ROWLEN_W-1:3];
-  assign rows_high = |rows_left_q[ROWCNT_W-1:3];
-  assign remain_ge2 = remain_high || (remain_q[2:0] >= 3'd2);
-  assign remain_ge3 = remain_high || (remain_q[2:0] >= 3'd3);
-  assign remain_ge4 = remain_high || (remain_q[2:0] >= 3'd4);
-  assign remain_ge5 = remain_high || (remain_q[2:0] >= 3'd5);
-  assign remain_is1 = !remain_ge2;
-  assign remain_is2 = remain_ge2 && !remain_ge3;
-  assign remain_is3 = remain_ge3 && !remain_ge4;
-  assign remain_is4 = remain_ge4 && !remain_ge5;
-  assign length_ge3 = length_high || (length_q[2:0] >= 3'd3);
-  assign length_ge4 = length_high || (length_q[2:0] >= 3'd4);
-  assign length_is1 = !length_high && (length_q[2:0] == 3'd1);
-  assign length_is2 = !length_high && (length_q[2:0] == 3'd2);
-  assign length_is3 = length_ge3 && !length_ge4;
-  assign rows_ge1 = rows_high || (rows_left_q[2:0] >= 3'd1);
-  assign rows_ge2 = rows_high || (rows_left_q[2:0] >= 3'd2);
-  assign rows_ge3 = rows_high || (rows_left_q[2:0] >= 3'd3);
-  assign rows_ge4 = rows_high || (rows_left_q[2:0] >= 3'd4);
-
-  // small offsets from the cursor and the next two row starts
-  logic [UPPER_W-1:0] cursor_upper_inc;
-  logic [UPPER_W-1:0] row1_upper_inc;
-  logic [UPPER_W-1:0] row2_upper_inc;
-
-  assign cursor_upper_inc = cursor_q[ADDR_W-1:2] + 1'b1;
-  assign row1_upper_inc = row1_q[ADDR_W-1:2] + 1'b1;
-  assign row2_upper_inc = row2_q[ADDR_W-1:2] + 1'b1;
-
-  function automatic logic [ADDR_W-1:0] add_small(
-    input logic [ADDR_W-1:0]  base,
-    input logic [UPPER_W-1:0] upper_inc,
-    input logic [1:0]         offset
-  );
-    logic [2:0] low;
-    low = {1'b0, base[1:0]} + {1'b0, offset};
-    add_small = {low[2] ? upper_inc : base[ADDR_W-1:2], low[1:0]};
-  endfunction
-
-  logic [ADDR_W-1:0] cursor_plus1;
-  logic [ADDR_W-1:0] cursor_plus2;
-  logic [ADDR_W-1:0] cursor_plus3;
-  logic [ADDR_W-1:0] cursor_plus4;
-  logic [ADDR_W-1:0] row1_plus1;
-  logic [ADDR_W-1:0] row1_plus2;
-  logic [ADDR_W-1:0] row1_plus3;
-  logic [ADDR_W-1:0] row2_plus1;
-
-  assign cursor_plus1 = add_small(cursor_q, cursor_upper_inc, 2'd1);
-  assign cursor_plus2 = add_small(cursor_q, cursor_upper_inc, 2'd2);
-  assign cursor_plus3 = add_small(cursor_q, cursor_upper_inc, 2'd3);
-  assign cursor_plus4 = {cursor_upper_inc, cursor_q[1:0]};
-  assign row1_plus1 = add_small(row1_q, row1_upper_inc, 2'd1);
-  assign row1_plus2 = add_small(row1_q, row1_upper_inc, 2'd2);
-  assign row1_plus3 = add_small(row1_q, row1_upper_inc, 2'd3);
-  assign row2_plus1 = add_small(row2_q, row2_upper_inc, 2'd1);
-
-  // next group: lane addresses and which lanes exist
-  logic [ADDR_W-1:0] lane_address [NLANES];
-  logic [NLANES-1:0] lane_exists;
-  logic              next_exists;
-  logic [NLANES-1:0] lane_last;
-
-  always_comb begin
-    lane_address[0] = cursor_q;
-    lane_address[1] = remain_ge2 ? cursor_plus1 : row1_q;
-    if (remain_ge3) begin
-      lane_address[2] = cursor_plus2;
-    end else if (remain_is2) begin
-      lane_address[2] = row1_q;
-    end else begin
-      lane_address[2] = length_is1 ? row2_q : row1_plus1;
-    end
-    if (remain_ge4) begin
-      lane_address[3] = cursor_plus3;
-    end else if (remain_is3) begin
-      lane_address[3] = row1_q;
-    end else if (remain_is2) begin
-      lane_address[3] = length_is1 ? row2_q : row1_plus1;
-    end else if (length_is1) begin
-      lane_address[3] = row3_q;
-    end else begin
-      lane_address[3] = length_is2 ? row2_q : row1_plus2;
-    end
-  end
-
-  always_comb begin
-    lane_exists[0] = 1'b1;
-    lane_exists[1] = remain_ge2 || rows_ge1;
-    lane_exists[2] = remain_ge3 || (remain_is2 && rows_ge1) || (remain_is1 && (length_is1 ? rows_ge2 : rows_ge1));
-    lane_exists[3] = remain_ge4 || (remain_is3 && rows_ge1) || (remain_is2 && (length_is1 ? rows_ge2 : rows_ge1))
-                   || (remain_is1 && (length_is1 ? rows_ge3 : (length_is2 ? rows_ge2 : rows_ge1)));
-    next_exists = remain_ge5 || ((remain_is4 || remain_is3) && rows_ge1) || (remain_is2 && (length_ge3 ? rows_ge1 : rows_ge2))
-                || (remain_is1 && (length_ge4 ? rows_ge1 : (length_is1 ? rows_ge4 : rows_ge2)));
-  end
-
-  assign lane_last[0] = !lane_exists[1];
-  assign lane_last[1] = lane_exists[1] && !lane_exists[2];
-  assign lane_last[2] = lane_exists[2] && !lane_exists[3];
-  assign lane_last[3] = lane_exists[3] && !next_exists;
-
-  logic [2:0] group_size;
-
-  always_comb begin
-    group_size = '0;
-    for (int j = 0; j < NLANES; j++) begin
-      group_size = group_size + {2'b0, lane_exists[j]};
-    end
-  end
-
-  // hash lanes
-  logic [CHAN_W-1:0] lane_chan [NLANES];
-
-  for (genvar j = 0; j < NLANES; j++) begin : g_hash
-    cri_hash u_hash (
-      .address (lane_address[j]),
-      .masks   (masks),
-      .channel (lane_chan[j])
-    );
-  end
-
-  // position after the group: rows crossed and column
-  logic          cross_none;
-  logic          cross_one;
-  logic          cross_two;
-  logic          cross_four;
-  logic [1:0]    next_column;
-
-  always_comb begin
-    cross_none = remain_ge5;
-    cross_one = remain_is4 || remain_is3 || (remain_is2 && length_ge3) || (remain_is1 && length_ge4);
-    cross_two = (remain_is2 && length_is2) || (remain_is1 && (length_is2 || length_is3));
-    cross_four = remain_is1 && length_is1;
-    if (remain_is4) begin
-      next_column = 2'd0;
-    end else if (remain_is3) begin
-      next_column = 2'd1;
-    end else if (remain_is2) begin
-      next_column = length_ge3 ? 2'd2 : 2'd0;
-    end else if (length_ge4) begin
-      next_column = 2'd3;
-    end else begin
-      next_column = length_is2 ? 2'd1 : 2'd0;
-    end
-  end
-
-  // row start adders, shared by the init cycle and the row advance
-  logic [ADDR_W-1:0] stride1;
-  logic [ADDR_W-1:0] stride2;
-  logic [ADDR_W-1:0] stride4;
-  logic [ADDR_W-1:0] advance_stride;
-  logic [ADDR_W-1:0] triple_sum;
-  logic [ADDR_W-1:0] triple_carry;
-  logic [ADDR_W-1:0] cursor_sum;
-  logic [ADDR_W-1:0] row1_sum;
-  logic [ADDR_W-1:0] row2_sum;
-  logic [ADDR_W-1:0] row3_sum;
-
-  assign stride1 = {{(ADDR_W-STRIDE_W){1'b0}}, stride_q};
-  assign stride2 = {stride1[ADDR_W-2:0], 1'b0};
-  assign stride4 = {stride1[ADDR_W-3:0], 2'b0};
-
-  always_comb begin
-    if (cross_one) begin
-      advance_stride = stride1;
-    end else if (cross_two) begin
-      advance_stride = stride2;
-    end else begin
-      advance_stride = stride4;
-    end
-  end
-
-  // The third row start in the init cycle is base + stride + 2 * stride, so
-  // its adder takes the two outputs of a carry-save stage instead.
-  assign triple_sum = cursor_q ^ stride1 ^ stride2;
-  assign triple_carry = {((cursor_q[ADDR_W-2:0] & stride1[ADDR_W-2:0]) | (cursor_q[ADDR_W-2:0] & stride2[ADDR_W-2:0])
-                         | (stride1[ADDR_W-2:0] & stride2[ADDR_W-2:0])), 1'b0};
-
-  assign cursor_sum = cursor_q + advance_stride;
-  assign row1_sum = (init_q ? cursor_q : row1_q) + (init_q ? stride1 : advance_stride);
-  assign row2_sum = (init_q ? cursor_q : row2_q) + (init_q ? stride2 : advance_stride);
-  assign row3_sum = (init_q ? triple_sum : row3_q) + (init_q ? triple_carry : advance_stride);
-
-  // produce when at most four sectors stay after this cycle's sends
-  logic produce;
-  logic room;
-
-  always_comb begin
-    case (count_q)
-      4'd5:    room = sent[0];
-      4'd6:    room = sent[1];
-      4'd7:    room = sent[2];
-      4'd8:    room = sent[3];
-      default: room = 1'b1;
-    endcase
-  end
-
-  assign produce = producing_q && room;
-
-  // walk state update
-  logic                walk_enable;
-  logic                walk_clk;
-  logic [ADDR_W-1:0]   cursor_next;
-  logic [ROWLEN_W-1:0] remain_next;
-  logic [ROWCNT_W-1:0] rows_left_next;
-  logic [ROWLEN_W-1:0] remain_minuend;
-  logic [ROWLEN_W-1:0] remain_subtrahend;
-  logic [2:0]          rows_crossed;
-
-  assign walk_enable = load || init_q || produce;
-
   cri_clock_gate u_walk_gate (
     .clk         (clk),
-    .enable      (walk_enable),
+    .enable      (load || served),
     .test_enable (scan_en),
     .gated_clk   (walk_clk)
   );
-
-  always_comb begin
-    if (cross_none) begin
-      cursor_next = cursor_plus4;
-    end else if (remain_is4) begin
-      cursor_next = row1_q;
-    end else if (remain_is3) begin
-      cursor_next = row1_plus1;
-    end else if (remain_is2) begin
-      cursor_next = length_ge3 ? row1_plus2 : row2_q;
-    end else if (length_ge4) begin
-      cursor_next = row1_plus3;
-    end else if (length_is3) begin
-      cursor_next = row2_q;
-    end else begin
-      cursor_next = length_is2 ? row2_plus1 : cursor_sum;
-    end
-  end
-
-  assign remain_minuend = cross_none ? remain_q : length_q;
-  assign remain_subtrahend = cross_none ? ROWLEN_W'(4) : {{(ROWLEN_W-2){1'b0}}, next_column};
-  assign remain_next = remain_minuend - remain_subtrahend;
-
-  always_comb begin
-    if (init_q || cross_one) begin
-      rows_crossed = 3'd1;
-    end else if (cross_two) begin
-      rows_crossed = 3'd2;
-    end else if (cross_four) begin
-      rows_crossed = 3'd4;
-    end else begin
-      rows_crossed = 3'd0;
-    end
-  end
-
-  assign rows_left_next = rows_left_q - {{(ROWCNT_W-3){1'b0}}, rows_crossed};
 
   always_ff @(posedge walk_clk) begin
     if (load) begin
       slot_q <= load_slot;
       attr_q <= load_desc[111:104];
       length_q <= desc_length;
-      stride_q <= desc_stride;
-      cursor_q <= desc_base;
+      stride_q <= load_desc[79:53];
+      cursor_q <= load_desc[47:5];
       remain_q <= desc_length;
       rows_left_q <= desc_rows;
-    end else if (init_q) begin
-      rows_left_q <= rows_left_next;
-      row1_q <= row1_sum;
-      row2_q <= row2_sum;
-      row3_q <= row3_sum;
     end else begin
       cursor_q <= cursor_next;
       remain_q <= remain_next;
       rows_left_q <= rows_left_next;
-      if (!cross_none) begin
-        row1_q <= row1_sum;
-        row2_q <= row2_sum;
-        row3_q <= row3_sum;
-      end
+      row1_q <= row1_next;
+      row2_q <= row2_next;
+      row3_q <= row3_next;
     end
   end
 
-  // buffer halves, written one group at a time
-  for (genvar h = 0; h < 2; h++) begin : g_half
-    logic half_clk;
+  // buffer banks, written one group at a time
+  logic [ADDR_W-1:0] buf_address_q [12];
+  logic [CHAN_W-1:0] buf_chan_q [12];
+  logic              buf_last_q [12];
 
-    cri_clock_gate u_half_gate (
+  for (genvar b = 0; b < 3; b++) begin : g_bank
+    logic bank_clk;
+
+    cri_clock_gate u_bank_gate (
       .clk         (clk),
-      .enable      (produce && (write_half_q == h[0])),
+      .enable      (write && (write_bank_q == 2'(b))),
       .test_enable (scan_en),
-      .gated_clk   (half_clk)
+      .gated_clk   (bank_clk)
     );
 
     for (genvar j = 0; j < NLANES; j++) begin : g_entry
@@ -418,78 +163,172 @@ module cri_walker
       logic [CHAN_W-1:0] chan_q;
       logic              last_q;
 
-      always_ff @(posedge half_clk) begin
-        address_q <= lane_address[j];
-        chan_q <= lane_chan[j];
-        last_q <= lane_last[j];
+      always_ff @(posedge bank_clk) begin
+        address_q <= group_address[ADDR_W*j +: ADDR_W];
+        chan_q <= group_chan[CHAN_W*j +: CHAN_W];
+        last_q <= group_last[j];
       end
 
-      assign buf_address_q[4*h+j] = address_q;
-      assign buf_chan_q[4*h+j] = chan_q;
-      assign buf_last_q[4*h+j] = last_q;
+      assign buf_address_q[4*b+j] = address_q;
+      assign buf_chan_q[4*b+j] = chan_q;
+      assign buf_last_q[4*b+j] = last_q;
     end
   end
 
   // control state
   logic [3:0] count_next;
+  logic [4:0] head_sum;
+  logic [3:0] head_next;
   logic       finish;
 
-  assign count_next = count_q - {1'b0, send_count} + (produce ? {1'b0, group_size} : 4'd0);
-  assign finish = active_q && !init_q && !producing_q && (count_q == {1'b0, send_count});
+  assign count_next = count_q - {1'b0, send_count} + (write ? {1'b0, group_size} : 4'd0);
+  assign head_sum = {1'b0, head_q} + {2'b0, send_count};
+  assign head_next = (head_sum >= 5'd12) ? 4'(head_sum - 5'd12) : head_sum[3:0];
+  assign finish = active_q && !producing_q && !(served && init) && (count_q == {1'b0, send_count});
+
+  always_comb begin
+    producing_next = producing_q;
+    if (served && init) begin
+      producing_next = active_q;
+    end else if (write) begin
+      producing_next = next_exists;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       active_q <= 1'b0;
-      init_q <= 1'b0;
       producing_q <= 1'b0;
       empty_mark_q <= 1'b0;
       head_q <= '0;
       count_q <= '0;
-      write_half_q <= 1'b0;
+      write_bank_q <= '0;
     end else begin
       empty_mark_q <= load && desc_empty;
       if (load) begin
         active_q <= !desc_empty;
-        init_q <= !desc_empty;
         producing_q <= 1'b0;
         head_q <= '0;
         count_q <= '0;
-        write_half_q <= 1'b0;
+        write_bank_q <= '0;
       end else begin
         if (finish) begin
           active_q <= 1'b0;
         end
-        if (init_q) begin
-          init_q <= 1'b0;
-          producing_q <= 1'b1;
-        end else if (produce) begin
-          producing_q <= next_exists;
-          write_half_q <= !write_half_q;
+        producing_q <= producing_next;
+        if (write) begin
+          write_bank_q <= (write_bank_q == 2'd2) ? 2'd0 : write_bank_q + 2'd1;
         end
-        head_q <= head_q + send_count;
+        head_q <= head_next;
         count_q <= count_next;
       end
     end
   end
 
-  // channel view of the next four entries after this cycle's sends and write
-  logic [CHAN_W-1:0] merged_chan [8];
+  // Room for a group written in the next cycle, whatever that cycle sends: at
+  // most eight entries may stay after this cycle. The sends come late, so the
+  // needed count is formed first and only selects among them. A group written
+  // now counts as four, which is exact for every group but a descriptor's last,
+  // and after the last one the context no longer produces.
+  logic signed [5:0] need;
+
+  assign need = $signed({2'b0, count_q}) + (write ? 6'sd4 : 6'sd0) - 6'sd8;
 
   always_comb begin
-    for (int i = 0; i < 8; i++) begin
-      logic [2:0] position;
-      position = head_q + 3'(i);
-      if (producing_q && (4'(i) >= count_q) && (position[2] == write_half_q)) begin
-        merged_chan[i] = lane_chan[position[1:0]];
-      end else begin
-        merged_chan[i] = buf_chan_q[position];
+    case (need)
+      6'sd1:   room_next = sent[0];
+      6'sd2:   room_next = sent[1];
+      6'sd3:   room_next = sent[2];
+      6'sd4:   room_next = sent[3];
+      default: room_next = (need <= 6'sd0);
+    endcase
+  end
+
+  // The channel view holds the four oldest entries after this cycle's sends,
+  // taken from the buffer as it stands. A group written at this edge shows one
+  // cycle later, which the twelve entries cover.
+  logic [CHAN_W-1:0] ahead_chan [8];
+  logic [NCHAN-1:0]  ahead_hot [8];
+  logic              ahead_valid [8];
+
+  always_comb begin
+    for (int j = 0; j < 8; j++) begin
+      logic [4:0] position;
+      position = {1'b0, head_q} + 5'(j);
+      if (position >= 5'd12) begin
+        position = position - 5'd12;
+      end
+      ahead_chan[j] = buf_chan_q[position[3:0]];
+      ahead_valid[j] = count_q > 4'(j);
+      ahead_hot[j] = '0;
+      ahead_hot[j][ahead_chan[j]] = 1'b1;
+    end
+  end
+
+  // repeats among entries at most three apart
+  logic repeat_ahead [8][8];
+
+  always_comb begin
+    for (int j = 0; j < 8; j++) begin
+      for (int k = 0; k < 8; k++) begin
+        repeat_ahead[j][k] = (j < k) && (k - j < NLANES) && (ahead_chan[j] == ahead_chan[k]);
       end
     end
   end
 
+  logic [CHAN_W-1:0] view_chan_next [NLANES];
+  logic [NCHAN-1:0]  view_hot_next [NLANES];
+  logic [NLANES-1:0] view_valid_next;
+  logic [NLANES-1:0] view_repeat_next;
+
+  always_comb begin
+    for (int k = 0; k < NLANES; k++) begin
+      view_chan_next[k] = '0;
+      view_hot_next[k] = '0;
+      view_valid_next[k] = 1'b0;
+      view_repeat_next[k] = 1'b0;
+      for (int s = 0; s <= NLANES; s++) begin
+        if (send_hot[s]) begin
+          view_chan_next[k] = view_chan_next[k] | ahead_chan[s+k];
+          view_hot_next[k] = view_hot_next[k] | ahead_hot[s+k];
+          view_valid_next[k] = view_valid_next[k] | ahead_valid[s+k];
+          for (int j = 0; j < k; j++) begin
+            view_repeat_next[k] = view_repeat_next[k] | repeat_ahead[s+j][s+k];
+          end
+        end
+      end
+    end
+  end
+
+  logic [CHAN_W-1:0] chan_view_q [NLANES];
+  logic [NCHAN-1:0]  view_hot_q [NLANES];
+  logic [NLANES-1:0] view_valid_q;
+  logic [NLANES-1:0] view_repeat_q;
+
   always_ff @(posedge clk) begin
     for (int k = 0; k < NLANES; k++) begin
-      chan_view_q[k] <= merged_chan[send_count + 3'(k)];
+      chan_view_q[k] <= view_chan_next[k];
+      view_hot_q[k] <= view_hot_next[k];
+    end
+    view_repeat_q <= view_repeat_next;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || load) begin
+      view_valid_q <= '0;
+    end else begin
+      view_valid_q <= view_valid_next;
+    end
+  end
+
+  // outstanding requests per channel, 0 to QDEPTH
+  logic [QCOUNT_W-1:0] outstanding_q [NCHAN];
+  logic [NCHAN-1:0]    capped;
+
+  // The count never passes QDEPTH, so its top bit alone marks a capped channel.
+  always_comb begin
+    for (int c = 0; c < NCHAN; c++) begin
+      capped[c] = outstanding_q[c][QCOUNT_W-1];
     end
   end
 
@@ -498,12 +337,7 @@ module cri_walker
 
   always_comb begin
     for (int k = 0; k < NLANES; k++) begin
-      entry_ok[k] = (4'(k) < count_q) && (outstanding_q[chan_view_q[k]] != QCOUNT_W'(QDEPTH));
-      for (int j = 0; j < k; j++) begin
-        if (chan_view_q[j] == chan_view_q[k]) begin
-          entry_ok[k] = 1'b0;
-        end
-      end
+      entry_ok[k] = view_valid_q[k] && !view_repeat_q[k] && !(|(view_hot_q[k] & capped));
     end
   end
 
@@ -520,9 +354,7 @@ module cri_walker
     for (int c = 0; c < NCHAN; c++) begin
       increment[c] = 1'b0;
       for (int k = 0; k < NLANES; k++) begin
-        if (sent[k] && (chan_view_q[k] == CHAN_W'(c))) begin
-          increment[c] = 1'b1;
-        end
+        increment[c] = increment[c] | (sent[k] & view_hot_q[k][c]);
       end
       decrement[c] = active_q && event_valid[c] && (event_slot[SLOT_W*c +: SLOT_W] == slot_q);
     end
@@ -540,18 +372,40 @@ module cri_walker
     end
   end
 
+  // buffer entry of each view position, one-hot
+  always_comb begin
+    view_entry = '0;
+    for (int k = 0; k < NLANES; k++) begin
+      for (int e = 0; e < 12; e++) begin
+        logic [4:0] position;
+        position = {1'b0, head_q} + 5'(k);
+        if (position >= 5'd12) begin
+          position = position - 5'd12;
+        end
+        view_entry[12*k + e] = (position == 5'(e));
+      end
+    end
+  end
+
   // outputs
   always_comb begin
     for (int k = 0; k < NLANES; k++) begin
       chan_view[CHAN_W*k +: CHAN_W] = chan_view_q[k];
     end
-    for (int e = 0; e < 8; e++) begin
+    for (int e = 0; e < 12; e++) begin
       buffer_address[ADDR_W*e +: ADDR_W] = buf_address_q[e];
       buffer_last[e] = buf_last_q[e];
     end
   end
 
-  assign head = head_q;
+  assign length = length_q;
+  assign stride = stride_q;
+  assign cursor = cursor_q;
+  assign remain = remain_q;
+  assign rows_left = rows_left_q;
+  assign row1 = row1_q;
+  assign row2 = row2_q;
+  assign row3 = row3_q;
   assign slot = slot_q;
   assign attributes = attr_q;
   assign active = active_q;
