@@ -4,7 +4,7 @@ Design review
 
 The plan was reviewed before design work by reviewers who had no part in it, and each fault below
 was shown with a failing case and then fixed in the Hoverfly-CRI specification. Rows R10 to R13 are
-cases found after that review and rows D1 to D3 later changes to the architecture, which were checked
+cases found after that review and rows D1 to D5 later changes to the architecture, which were checked
 in the same way.
 
 .. list-table::
@@ -115,8 +115,8 @@ in the same way.
        put two sectors of each group on one channel (b, b+1, b+1, b+2), and one group a cycle from
        one context gave 2 requests per cycle.
      - high
-     - Each context has its own producer with four hash lanes and an 8-entry sector buffer, and
-       younger contexts fill the lanes left. This adds about 4,000 cells to the spine.
+     - Each context shows up to four buffered sectors, and the younger contexts fill the lanes that
+       the oldest leaves, each with an in-order prefix whose channels are not yet taken.
      - ``test=lane_fill``, ``test=workload``
    * - D1
      - New partition output ``credit_error`` and register ``CREDIT_ERR`` for spurious credits.
@@ -139,3 +139,21 @@ in the same way.
      - Checked: corridor height (28 um plus 1 um above and below), the intake's write path of about
        60 um in one cycle, and pins facing the generator.
      - floorplan check in CI (keep-outs, macro orientation)
+   * - D4
+     - Release broadcast dropped. The partition's age matrix keeps one bit per slot pair, and an
+       allocate rewrites every pair of its slot.
+     - low
+     - Checked: a free slot holds no request, so a stale order between free slots is never used,
+       and a retired slot's queues are empty before its next allocate reaches the partition. Both
+       model checks were rerun without the release.
+     - slot life-cycle and pick pipeline models; ``test=back_to_back``, ``test=random``
+   * - D5
+     - A producer in every context made the spine 42,300 logic cells (over the top's ceiling of
+       42,000) and 185 ps short at placement. One shared producer was too slow: it spends a cycle on
+       each descriptor's init and wastes lanes on short last groups, and the workload fell to 3.76
+       requests per cycle.
+     - high
+     - Two producers, each serving one context of its pair a cycle, with 12-entry buffers read one
+       cycle after the write, and the lane fill from precomputed pair-wise conflicts. Production
+       capacity is eight sectors a cycle. The spine is 36,983 logic cells.
+     - ``test=workload`` (3.996), ``test=lane_fill`` (3.986), ``test=channel_rate`` (1.000)

@@ -91,18 +91,32 @@ The walk queue is a FIFO of slot numbers in allocation order. A free context tak
 it, reads both table macros at that slot and starts its walk. Only one context loads per cycle,
 because the two macros have one read port each. Contexts are ordered by load time, which is their age.
 
-Each context has a producer and an 8-entry sector buffer (a shift register with the oldest entry at
-position 0). The producer computes the next four sectors of the walk per cycle, with their channels
-from the context's four ``cri_hash`` lanes and a last-sector flag. It keeps the starts of the next
-three rows (row base plus one, two and three strides), so one group of four can cross up to three row
-ends. It produces in a cycle when the buffer holds four sectors or fewer after that cycle's sends, so
-a context with work always shows four sectors, or the rest of its descriptor, to the arbiter.
+Sectors are computed by two producers, each serving one context of its pair (contexts 0 and 1, and 2
+and 3) per cycle. A producer reads its context's walk state through a multiplexer, computes the next
+four sectors of the walk with their channels from its four ``cri_hash`` lanes and a last-sector flag,
+and writes the group and the walk state after it back into the context at the next edge. The walk
+state keeps the starts of the next three rows (row base plus one, two and three strides), so one group
+of four can cross up to three row ends, and the state loop is one cycle, so a single context can be
+served every cycle. Within a pair, a context that has just loaded takes the producer for its init
+cycle (the row starts) first, and otherwise the older context that is still producing and has room is
+served. A new descriptor goes to a free context whose pair is idle where there is one, so that the
+work spreads over both producers.
+
+Each context holds a 12-entry sector buffer of three groups, read through a head pointer. A context is
+served in the next cycle when its count, plus four for a group written at this edge, less this cycle's
+sends, is eight or less. A group becomes visible to the arbiter one cycle after it is written, which
+keeps the hash off the arbiter's path, so a single context at four sectors a cycle holds eight entries.
+Production capacity is eight sectors a cycle, twice the consumption, so the init cycles and the short
+last group of each descriptor do not cost throughput.
 
 Each cycle the arbiter visits the contexts oldest first. A context offers the in-order prefix of its
 buffer entries 0 to 3 in which no sector repeats a channel of an earlier sector in the prefix, and in
 which the context has fewer than four requests outstanding on each sector's channel. The oldest
 context takes its prefix into lanes 0 upward. Each younger context then takes the longest prefix of
-its own offer whose channels are not taken yet in this cycle and which fits in the lanes left. Each
+its own offer whose channels are not taken yet in this cycle and which fits in the lanes left. The
+offers come from registered channel views and registered cap bits, the conflicts between every older
+and younger pair of contexts are computed in parallel, and the 35 ways of sharing four lanes among the
+contexts are checked at once, so no rank waits for the one before it. Each
 context's sectors therefore leave in walk order, no two lanes of one cycle share a channel, and a
 context whose first sector cannot go does not hold up younger ones.
 
@@ -301,14 +315,15 @@ a younger one fills the other two lanes.
 
 One channel reaches one request per cycle when two contexts have work on it. A context may have four
 requests outstanding on a channel and gets each entry back after the 7-cycle loop, so it sends 4 in 7
-cycles, and two contexts send 8 in 7. With credit limit L and a crossbar that returns each credit d
+cycles, and two contexts send 8 in 7. This holds while two contexts have work on the channel. The
+last descriptor on it runs alone at 4 requests in 7 cycles. With credit limit L and a crossbar that returns each credit d
 cycles after its request, a credit comes round in d + 4 cycles, so the channel sustains
 min(1, L / (d + 4)) requests per cycle. At the reset limit of 8, a full-rate channel needs d of 4 or
 less. Under even hashing a channel needs only a quarter of a request per cycle, which the reset limit
 supports for d up to 28.
 
-The intake takes one descriptor per cycle, and a context that finishes its walk needs about five
-cycles (walk queue, table read, first group) before it sends from its next descriptor. Streams of
+The intake takes one descriptor per cycle, and a context that finishes its walk needs about six
+cycles (walk queue, table read, init, first group, view) before it sends from its next descriptor. Streams of
 very short descriptors (under about six sectors each) are therefore limited by the intake and the
 context reload, not by the lanes.
 

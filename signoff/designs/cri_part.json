@@ -10,11 +10,23 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.25, "target_ns": 1.25}
+    {
+      "port": "clk",
+      "period_ns": 1.25,
+      "target_ns": 1.25
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "more_resets": [
-    {"port": "link_rst_n", "active": "low", "sync": true}
+    {
+      "port": "link_rst_n",
+      "active": "low",
+      "sync": true
+    }
   ],
   "bench": {
     "top": "cri_tb",
@@ -26,6 +38,7 @@
       "rtl/cri_intake.sv",
       "rtl/cri_desc_table.sv",
       "rtl/cri_hash.sv",
+      "rtl/cri_producer.sv",
       "rtl/cri_walker.sv",
       "rtl/cri_lane_arbiter.sv",
       "rtl/cri_sector_gen.sv",
@@ -37,7 +50,9 @@
       "tb/cri_tb.sv"
     ],
     "inc": [],
-    "data": ["tests/cases/model_vectors.memh"],
+    "data": [
+      "tests/cases/model_vectors.memh"
+    ],
     "instance": "dut.u_part_nw",
     "plusargs": [
       "+test=workload",
@@ -56,9 +71,22 @@
   },
   "spec": "doc/plan.rst",
   "model": "model/cri_model.py",
-  "macros": ["fakeregfile_128x64"],
+  "macros": [
+    "fakeregfile_128x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/cri_part/setup.tcl", "sdc": ["constraints/cri_part.func.sdc"]},
-  "goal": {"figure": "cells", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/cri_part/setup.tcl",
+    "sdc": [
+      "constraints/cri_part.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "cells",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
