@@ -480,8 +480,11 @@ Where requests meet
    * - a mask commit with descriptors in flight
      - the intake closes, the slots drain, masks and limits load together, and the intake reopens
    * - order of requests
-     - within one slot and one channel, walk order. Across slots on a channel and across channels,
-       free
+     - within one slot and one channel, walk order. Across slots on a channel, the pick takes the
+       request of the slot allocated earliest among those whose requests wait in the channel's queue
+       (at most four per slot), so requests that have all arrived leave oldest slot first. When a
+       request reaches the queue is up to the generator, so between requests that arrive at
+       different times the order is free. Across channels, free
    * - order of retire pulses
      - free, at most one a cycle
    * - a retire pulse and the last request of its slot
