@@ -1,0 +1,62 @@
+# Hoverfly-CRI
+
+Hoverfly-CRI is the copy request interleaver of a GPU streaming multiprocessor. It takes 2-D copy
+descriptors from the SM's asynchronous copy unit, walks each one into 32-byte sector requests,
+hashes every sector to one of 16 request channels toward the L2 crossbar, and issues the requests
+under a credit count per channel, four sectors a cycle. It is built in the ASAP7 kit at 800 MHz as a
+top level (`cri_top`) that holds the spine as flat logic and four placed instances of one hardened
+partition (`cri_part`), with 18 SRAM macros. The specification is doc/plan.rst and the interface
+doc/interface.rst.
+
+![cri_part placed](runs/cri_part_place.png)
+
+The design is not signed off. It is at the trial-netlist stage: RTL, bench, model checks and the
+partition's placement are done; the top level's placement, the clock trees, routing and sign-off
+are open (see Status).
+
+## Targets and results
+
+| target | specification | measured | run, commit |
+| --- | --- | --- | --- |
+| sector rate, even hashing | at least 3.96 a cycle | 3.996 | bench `test=workload`, 54bba3d |
+| one channel with credit | at least 0.99 a cycle | 1.000 | bench `test=channel_rate`, 54bba3d |
+| credit to request | at most 6 cycles | 4 | bench `test=credit_latency`, 54bba3d |
+| lane fill, 2- and 3-sector rows at stride 17 | at least 3.96 a cycle | 3.986 | bench `test=lane_fill`, 54bba3d |
+| mutants caught | 85% of 30, 70% of 20 in control | 90%, 90% | `make ci-function`, 54bba3d |
+| core clock, partition | 1.25 ns at SS with OCV, WNS at least -62 ps placed | +333 ps (ideal clock) | runs/part_first_place.rst, 03e43d7 |
+| core clock, top | as above | open | |
+| partition utilisation with macros | 52% | 51.1% | runs/part_first_place.rst, 03e43d7 |
+| SLVT share of cells | at most 32% | 27.0% (partition, synthesis) | runs/part_first_place.rst, 03e43d7 |
+| partition cells | about 20,000 | 13,114 | runs/part_first_place.rst, 03e43d7 |
+| spine cells | about 14,000 (ceiling 42,000 logic cells) | 36,983 logic cells | runs/generator_rework.rst, 54bba3d |
+| static IR drop | 1.0% partition, 2.0% top | 0.74% partition (flow estimate) | runs/part_first_place.rst, 03e43d7 |
+| top channels | at most 12 um | open | |
+
+The partition is smaller and the spine larger than the customer's estimates, with NSLOTS at its
+planned 32. The spine holds the sector generator, whose lane fill and production capacity (needed for
+the throughput targets) set its size.
+
+## Status
+
+Closed: specification and interface; reference model and its tests; Murphi models of the slot life
+cycle and the pick pipeline; full RTL at NSLOTS = 32 with all 18 macros; the self-checking bench
+(twelve runs, all passing); the partition flow through placement and its abstract views.
+
+Open: the top level's floorplan and placement; timing of the spine at placement; clock trees,
+routing, GDS and the full sign-off at both levels; flat timing of the four instances and the budget
+table's flat slacks; the scan shift simulation and the four-state reset simulation; coverage in CI.
+
+## Use
+
+| command | what it does |
+| --- | --- |
+| `make sim` | every bench run in Verilator (`make sim-workload` for one) |
+| `make model` | the Murphi models (needs Debian's rumur; outside CI) |
+| `make cri_part-place` | the partition from RTL to a placed database in build/cri_part |
+| `make cri_part-ci` | the partition through global placement, its floorplan check and early sign-off |
+| `make ci-function` | sign-off of lock, design, bench and mutants |
+| `bash .ci/run` | the CI test command |
+
+The tools are the installed OpenROAD, Yosys (with read_slang), Verilator, KLayout and the sign-off
+command `signoff`, which judges every level; the ASAP7 platform of OpenROAD-flow-scripts is read
+where it lies ($FLOW_HOME). build/ holds every generated file.
