@@ -16,7 +16,9 @@ module cri_lane_arbiter
   output logic [NLANES-1:0]             lane_valid,
   // Lane l takes entry k of context c when lane_select[(l*NCTX + c)*NLANES + k]
   // is set. The select is only meaningful on a valid lane.
-  output logic [NLANES*NCTX*NLANES-1:0] lane_select
+  output logic [NLANES*NCTX*NLANES-1:0] lane_select,
+  // lane l carries a sector of rank r when lane_rank[l*NCTX + r] is set
+  output logic [NLANES*NCTX-1:0]        lane_rank
 );
 
   // offers and channels in rank order
@@ -140,7 +142,8 @@ module cri_lane_arbiter
     lane_valid = '0;
     for (int l = 0; l < NLANES; l++) begin
       for (int r = 0; r < NCTX; r++) begin
-        lane_valid[l] = lane_valid[l] | (|rank_lane[l][r]);
+        lane_rank[l*NCTX + r] = |rank_lane[l][r];
+        lane_valid[l] = lane_valid[l] | lane_rank[l*NCTX + r];
       end
     end
     for (int r = 0; r < NCTX; r++) begin

@@ -6,8 +6,9 @@
 module cri_producer
   import cri_pkg::*;
 (
-  // served context, one-hot, and init cycle
-  input  logic [NCTX-1:0]             served,
+  // served context, one-hot, in one copy for each field group of the state
+  // mux, and init cycle
+  input  logic [NCTX-1:0]             served [4],
   input  logic                        init,
 
   // configuration
@@ -61,14 +62,20 @@ module cri_producer
     row2_q = '0;
     row3_q = '0;
     for (int c = 0; c < NCTX; c++) begin
-      if (served[c]) begin
-        length_q = length_q | length[ROWLEN_W*c +: ROWLEN_W];
-        stride_q = stride_q | stride[STRIDE_W*c +: STRIDE_W];
+      if (served[0][c]) begin
         cursor_q = cursor_q | cursor[ADDR_W*c +: ADDR_W];
         remain_q = remain_q | remain[ROWLEN_W*c +: ROWLEN_W];
-        rows_left_q = rows_left_q | rows_left[ROWCNT_W*c +: ROWCNT_W];
+        length_q = length_q | length[ROWLEN_W*c +: ROWLEN_W];
+      end
+      if (served[1][c]) begin
         row1_q = row1_q | row1[ADDR_W*c +: ADDR_W];
+        rows_left_q = rows_left_q | rows_left[ROWCNT_W*c +: ROWCNT_W];
+      end
+      if (served[2][c]) begin
         row2_q = row2_q | row2[ADDR_W*c +: ADDR_W];
+        stride_q = stride_q | stride[STRIDE_W*c +: STRIDE_W];
+      end
+      if (served[3][c]) begin
         row3_q = row3_q | row3[ADDR_W*c +: ADDR_W];
       end
     end

@@ -46,9 +46,8 @@ module cri_sector_gen
   logic [NCTX*NLANES-1:0]        sent;
   logic [NCTX*NLANES-1:0]        offer;
   logic [NCTX*NLANES*CHAN_W-1:0] chan_view;
-  logic [NLANES*12-1:0]          view_entry [NCTX];
-  logic [12*ADDR_W-1:0]          buffer_address [NCTX];
-  logic [11:0]                   buffer_last [NCTX];
+  logic [NLANES*ADDR_W-1:0]      view_address [NCTX];
+  logic [NLANES-1:0]             view_last [NCTX];
   logic [SLOT_W-1:0]             context_slot [NCTX];
   logic [ATTR_W-1:0]             context_attr [NCTX];
   logic                          load_valid_q;
@@ -58,7 +57,8 @@ module cri_sector_gen
   // producers, one for each pair of contexts
   logic [1:0]                 served_q [2];
   logic [1:0]                 init_q;
-  logic [NCTX-1:0]            served [2];
+  logic [3:0]                 state_select_q [2];
+  logic [NCTX-1:0]            served [2][4];
   logic [NCTX*ROWLEN_W-1:0]   walk_length;
   logic [NCTX*STRIDE_W-1:0]   walk_stride;
   logic [NCTX*ADDR_W-1:0]     walk_cursor;
@@ -80,11 +80,15 @@ module cri_sector_gen
   logic [2*ADDR_W-1:0]        row3_next;
 
   // A producer's select names only the two contexts of its pair, so the state
-  // mux inside it keeps two inputs after synthesis.
+  // mux inside it keeps two inputs after synthesis. Copies 0 and 2 of the state
+  // select name the second context of the pair, copies 1 and 3 the first.
   for (genvar p = 0; p < 2; p++) begin : g_producer
     always_comb begin
-      served[p] = '0;
-      served[p][2*p +: 2] = served_q[p];
+      for (int g = 0; g < 4; g++) begin
+        served[p][g] = '0;
+        served[p][g][2*p] = state_select_q[p][g] ^ g[0] ^ 1'b1;
+        served[p][g][2*p+1] = state_select_q[p][g] ^ g[0];
+      end
     end
 
     cri_producer u_producer (
@@ -149,9 +153,8 @@ module cri_sector_gen
       .chan_view      (chan_view[NLANES*CHAN_W*c +: NLANES*CHAN_W]),
       .event_valid    (event_valid),
       .event_slot     (event_slot),
-      .view_entry     (view_entry[c]),
-      .buffer_address (buffer_address[c]),
-      .buffer_last    (buffer_last[c]),
+      .view_address   (view_address[c]),
+      .view_last      (view_last[c]),
       .slot           (context_slot[c]),
       .attributes     (context_attr[c]),
       .active         (active[c]),
@@ -260,16 +263,37 @@ module cri_sector_gen
 
   // Producer select for the next cycle, within each pair: the init cycle of a
   // context loaded now comes first, then the older context that still produces
-  // and is sure to have room for a group.
-  logic [NCTX-1:0] candidate;
-  logic [NCTX-1:0] choice;
+  // and is sure to have room for a group. The room bits follow this cycle's
+  // sends and come late, so every outcome is formed for each pair of room bits
+  // first, and the room bits only select among them.
+  logic [1:0] served_option [2][4];
+  logic [3:0] select_option [2][4];
 
   always_comb begin
-    for (int c = 0; c < NCTX; c++) begin
-      candidate[c] = producing_next[c] && room_next[c];
+    for (int p = 0; p < 2; p++) begin
+      for (int o = 0; o < 4; o++) begin
+        logic [1:0] candidate;
+        logic [1:0] choice;
+        for (int i = 0; i < 2; i++) begin
+          candidate[i] = producing_next[2*p + i] && o[i];
+        end
+        choice[0] = candidate[0] && !(candidate[1] && older_q[2*p + 1][2*p]);
+        choice[1] = candidate[1] && !(candidate[0] && older_q[2*p][2*p + 1]);
+        served_option[p][o] = (|load[2*p +: 2]) ? load[2*p +: 2] : choice;
+        for (int g = 0; g < 4; g++) begin
+          select_option[p][o][g] = (|served_option[p][o]) ? (served_option[p][o][1] ^ g[0]) : state_select_q[p][g];
+        end
+      end
     end
-    for (int c = 0; c < NCTX; c++) begin
-      choice[c] = candidate[c] && !(candidate[c ^ 1] && older_q[c ^ 1][c]);
+  end
+
+  logic [1:0] served_next [2];
+  logic [3:0] select_next [2];
+
+  always_comb begin
+    for (int p = 0; p < 2; p++) begin
+      served_next[p] = served_option[p][room_next[2*p +: 2]];
+      select_next[p] = select_option[p][room_next[2*p +: 2]];
     end
   end
 
@@ -279,8 +303,24 @@ module cri_sector_gen
         served_q[p] <= '0;
         init_q[p] <= 1'b0;
       end else begin
-        served_q[p] <= (|load[2*p +: 2]) ? load[2*p +: 2] : choice[2*p +: 2];
+        served_q[p] <= served_next[p];
         init_q[p] <= |load[2*p +: 2];
+      end
+    end
+  end
+
+  // The state mux select drives about 240 mux inputs per producer, so it is
+  // kept apart from served_q in four copies, one for each field group. A copy
+  // holds while its producer idles. The copies differ in polarity and reset
+  // value only, which keeps synthesis from merging them.
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < 2; p++) begin
+      for (int g = 0; g < 4; g++) begin
+        if (!rst_n) begin
+          state_select_q[p][g] <= g[1];
+        end else begin
+          state_select_q[p][g] <= select_next[p][g];
+        end
       end
     end
   end
@@ -288,6 +328,7 @@ module cri_sector_gen
   // lane fill
   logic [NCTX*NCTX-1:0]          rank_context;
   logic [NLANES*NCTX*NLANES-1:0] lane_select;
+  logic [NLANES*NCTX-1:0]        lane_rank;
   logic [NLANES-1:0]             lane_fill;
 
   always_comb begin
@@ -302,8 +343,27 @@ module cri_sector_gen
     .chan_view    (chan_view),
     .sent         (sent),
     .lane_valid   (lane_fill),
-    .lane_select  (lane_select)
+    .lane_select  (lane_select),
+    .lane_rank    (lane_rank)
   );
+
+  // Slot and attributes in rank order, from registered state, so the lane
+  // takes them with its rank select and skips the turn back to contexts.
+  logic [SLOT_W-1:0] rank_slot [NCTX];
+  logic [ATTR_W-1:0] rank_attr [NCTX];
+
+  always_comb begin
+    for (int r = 0; r < NCTX; r++) begin
+      rank_slot[r] = '0;
+      rank_attr[r] = '0;
+      for (int c = 0; c < NCTX; c++) begin
+        if (rank_q[r][c]) begin
+          rank_slot[r] = rank_slot[r] | context_slot[c];
+          rank_attr[r] = rank_attr[r] | context_attr[c];
+        end
+      end
+    end
+  end
 
   // lane registers
   logic [NLANES-1:0] lane_valid_next;
@@ -321,29 +381,18 @@ module cri_sector_gen
       lane_slot_next[l] = '0;
       lane_attr_next[l] = '0;
       lane_last_next[l] = 1'b0;
-      for (int c = 0; c < NCTX; c++) begin
-        logic context_hit;
-        context_hit = |lane_select[(l*NCTX + c)*NLANES +: NLANES];
-        if (context_hit) begin
-          lane_slot_next[l] = lane_slot_next[l] | context_slot[c];
-          lane_attr_next[l] = lane_attr_next[l] | context_attr[c];
+      for (int r = 0; r < NCTX; r++) begin
+        if (lane_rank[l*NCTX + r]) begin
+          lane_slot_next[l] = lane_slot_next[l] | rank_slot[r];
+          lane_attr_next[l] = lane_attr_next[l] | rank_attr[r];
         end
+      end
+      for (int c = 0; c < NCTX; c++) begin
         for (int k = 0; k < NLANES; k++) begin
           if (lane_select[(l*NCTX + c)*NLANES + k]) begin
             lane_chan_next[l] = lane_chan_next[l] | chan_view[(NLANES*c + k)*CHAN_W +: CHAN_W];
-          end
-        end
-        // The select is turned onto the physical buffer entries, so the
-        // address is taken straight from the entry that holds it.
-        for (int e = 0; e < 12; e++) begin
-          logic entry_hit;
-          entry_hit = 1'b0;
-          for (int k = 0; k < NLANES; k++) begin
-            entry_hit = entry_hit | (lane_select[(l*NCTX + c)*NLANES + k] & view_entry[c][12*k + e]);
-          end
-          if (entry_hit) begin
-            lane_address_next[l] = lane_address_next[l] | buffer_address[c][ADDR_W*e +: ADDR_W];
-            lane_last_next[l] = lane_last_next[l] | buffer_last[c][e];
+            lane_address_next[l] = lane_address_next[l] | view_address[c][ADDR_W*k +: ADDR_W];
+            lane_last_next[l] = lane_last_next[l] | view_last[c][k];
           end
         end
       end

@@ -54,10 +54,9 @@ module cri_walker
   input  logic [NCHAN-1:0]          event_valid,
   input  logic [NCHAN*SLOT_W-1:0]   event_slot,
 
-  // buffer contents for the lane registers
-  output logic [NLANES*12-1:0]      view_entry,
-  output logic [12*ADDR_W-1:0]      buffer_address,
-  output logic [11:0]               buffer_last,
+  // view entries for the lane registers
+  output logic [NLANES*ADDR_W-1:0]  view_address,
+  output logic [NLANES-1:0]         view_last,
   output logic [SLOT_W-1:0]         slot,
   output logic [ATTR_W-1:0]         attributes,
 
@@ -248,7 +247,6 @@ module cri_walker
   // taken from the buffer as it stands. A group written at this edge shows one
   // cycle later, which the twelve entries cover.
   logic [CHAN_W-1:0] ahead_chan [8];
-  logic [NCHAN-1:0]  ahead_hot [8];
   logic              ahead_valid [8];
 
   always_comb begin
@@ -260,8 +258,6 @@ module cri_walker
       end
       ahead_chan[j] = buf_chan_q[position[3:0]];
       ahead_valid[j] = count_q > 4'(j);
-      ahead_hot[j] = '0;
-      ahead_hot[j][ahead_chan[j]] = 1'b1;
     end
   end
 
@@ -284,19 +280,26 @@ module cri_walker
   always_comb begin
     for (int k = 0; k < NLANES; k++) begin
       view_chan_next[k] = '0;
-      view_hot_next[k] = '0;
       view_valid_next[k] = 1'b0;
       view_repeat_next[k] = 1'b0;
       for (int s = 0; s <= NLANES; s++) begin
         if (send_hot[s]) begin
           view_chan_next[k] = view_chan_next[k] | ahead_chan[s+k];
-          view_hot_next[k] = view_hot_next[k] | ahead_hot[s+k];
           view_valid_next[k] = view_valid_next[k] | ahead_valid[s+k];
           for (int j = 0; j < k; j++) begin
             view_repeat_next[k] = view_repeat_next[k] | repeat_ahead[s+j][s+k];
           end
         end
       end
+    end
+  end
+
+  // The one-hot view is decoded after the send mux, so the late sends drive
+  // four channel bits per entry instead of sixteen.
+  always_comb begin
+    for (int k = 0; k < NLANES; k++) begin
+      view_hot_next[k] = '0;
+      view_hot_next[k][view_chan_next[k]] = 1'b1;
     end
   end
 
@@ -372,17 +375,32 @@ module cri_walker
     end
   end
 
-  // buffer entry of each view position, one-hot
+  // Addresses and last flags of the four oldest entries, selected by the head
+  // alone, so the lane select of the arbiter only picks among four per context.
+  logic [11:0] view_entry [NLANES];
+
   always_comb begin
-    view_entry = '0;
     for (int k = 0; k < NLANES; k++) begin
+      logic [4:0] position;
+      position = {1'b0, head_q} + 5'(k);
+      if (position >= 5'd12) begin
+        position = position - 5'd12;
+      end
       for (int e = 0; e < 12; e++) begin
-        logic [4:0] position;
-        position = {1'b0, head_q} + 5'(k);
-        if (position >= 5'd12) begin
-          position = position - 5'd12;
+        view_entry[k][e] = (position == 5'(e));
+      end
+    end
+  end
+
+  always_comb begin
+    for (int k = 0; k < NLANES; k++) begin
+      view_address[ADDR_W*k +: ADDR_W] = '0;
+      view_last[k] = 1'b0;
+      for (int e = 0; e < 12; e++) begin
+        if (view_entry[k][e]) begin
+          view_address[ADDR_W*k +: ADDR_W] = view_address[ADDR_W*k +: ADDR_W] | buf_address_q[e];
+          view_last[k] = view_last[k] | buf_last_q[e];
         end
-        view_entry[12*k + e] = (position == 5'(e));
       end
     end
   end
@@ -391,10 +409,6 @@ module cri_walker
   always_comb begin
     for (int k = 0; k < NLANES; k++) begin
       chan_view[CHAN_W*k +: CHAN_W] = chan_view_q[k];
-    end
-    for (int e = 0; e < 12; e++) begin
-      buffer_address[ADDR_W*e +: ADDR_W] = buf_address_q[e];
-      buffer_last[e] = buf_last_q[e];
     end
   end
 
