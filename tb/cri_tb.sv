@@ -221,6 +221,7 @@ module cri_tb;
   int software_limit [NCHAN];
   bit limits_wait_core = 1'b0;
   int last_request_cycle [NCHAN];
+  int last_request_slot [NCHAN];
   int channel_requests [NCHAN];
 
   // copy unit: descriptors are built when they are offered, from a queue of recipes
@@ -288,6 +289,7 @@ module cri_tb;
       allowed_limit[channel] = CREDIT_RESET;
       software_limit[channel] = CREDIT_RESET;
       last_request_cycle[channel] = -1;
+      last_request_slot[channel] = -1;
       channel_requests[channel] = 0;
     end
   endfunction
@@ -369,6 +371,7 @@ module cri_tb;
     total_requests++;
     channel_requests[channel]++;
     last_request_cycle[channel] = cycle;
+    last_request_slot[channel] = slot;
     if (channel == 0) begin
       channel_zero_cycles.push_back(cycle);
     end
@@ -1064,6 +1067,46 @@ module cri_tb;
     end
   endtask
 
+  task automatic wait_handshakes(int limit_cycles);
+    int start;
+    start = cycle;
+    while (send_queue.size() != 0 || drive_valid) begin
+      @(tick);
+      if (cycle - start > limit_cycles) begin
+        fail($sformatf("%0d descriptors still not taken after %0d cycles", send_queue.size() + int'(drive_valid),
+                       limit_cycles));
+        return;
+      end
+    end
+  endtask
+
+  // the slot that holds descriptor #serial, or -1
+  function automatic int slot_of_serial(int serial);
+    for (int slot = 0; slot < NSLOTS; slot++) begin
+      if (slot_held[slot] && slot_serial[slot] == serial) begin
+        return slot;
+      end
+    end
+    return -1;
+  endfunction
+
+  // requests of a held slot still to come on a channel
+  function automatic int requests_left(int slot, int channel);
+    int epoch;
+    int count;
+    epoch = 0;
+    while (epoch < epoch_count - 1 && !slot_epochs[slot][epoch]) begin
+      epoch++;
+    end
+    count = 0;
+    for (int k = slot_cursor[slot][epoch][channel]; k < slot_total[slot]; k++) begin
+      if (hash_channel(sector_address(slot_descriptor[slot], k), epoch_masks[epoch]) == channel) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
   function automatic void withhold_all(bit withheld);
     for (int channel = 0; channel < NCHAN; channel++) begin
       credit_withheld[channel] = withheld;
@@ -1198,7 +1241,7 @@ module cri_tb;
     int worst;
     int latency;
     int seen;
-    watchdog_cycles = 6000;
+    watchdog_cycles = 12000;
     use_one_channel();
     for (int i = 0; i < 8; i++) begin
       send_strided(32, 4, longint'(random_range(16, 4000)));
@@ -1237,11 +1280,118 @@ module cri_tb;
     end
     credit_withheld[0] = 1'b0;
     wait_idle(3000);
-    end_checks();
     $display("FIGURE credit_latency %0d", worst);
     if (worst > CREDIT_LATENCY_GOAL) begin
       fail($sformatf("credit_latency %0d is over its goal of %0d cycles", worst, CREDIT_LATENCY_GOAL));
     end
+
+    // slot order on one channel of every partition
+    write_masks(reset_masks());
+    commit_masks();
+    wait_config();
+    for (int part = 0; part < 4; part++) begin
+      check_slot_order(4 * part + random_range(0, 3));
+    end
+    end_checks();
+  endtask
+
+  // With reset masks a sector's channel is its address bits 3:0, so short rows with a stride of
+  // whole 16-sector turns put one sector of every row on the channel.
+  function automatic logic [127:0] rows_across(int channel, int row_length, int row_count);
+    longint unsigned base_sector;
+    base_sector = (random64() << 4) | longint'((channel - random_range(0, row_length - 1)) & 15);
+    return finish_descriptor(base_sector, longint'(16 * random_range(1, 64)), row_length, row_count);
+  endfunction
+
+  // Requests that all wait on a starved channel leave oldest slot first. Each descriptor puts one
+  // to four sectors on the channel, but one puts none and retires early, so that its slot is given
+  // again after the first batch and must then count as the youngest. Nearly every slot is held,
+  // so the order covers high slot numbers too.
+  task automatic check_slot_order(int channel);
+    int reused;
+    int start;
+    int requests;
+    int slot;
+    int order [$];
+    int expected [$];
+    int left;
+
+    credit_withheld[channel] = 1'b1;
+    reused = accepted + random_range(1, 8);
+    for (int i = 0; i < 14; i++) begin
+      if (accepted + i == reused) begin
+        send(rows_across((channel + 6) % NCHAN, 2, 1));
+      end else begin
+        send(rows_across(channel, random_range(1, 4), random_range(1, 4)));
+      end
+    end
+    wait_handshakes(500);
+    start = cycle;
+    while (slot_of_serial(reused) >= 0 && cycle - start < 200) begin
+      @(tick);
+    end
+    // at most 31 slots held, so that every descriptor is taken while the channel starves
+    for (int i = 0; i < 18; i++) begin
+      send(rows_across(channel, random_range(1, 4), random_range(1, 4)));
+    end
+    wait_handshakes(500);
+    for (int c = 0; c < NCHAN; c++) begin
+      wait_quiet(c, 24, 2000);
+    end
+    if (xbar_outstanding[channel] != software_limit[channel]) begin
+      fail($sformatf("starved channel %0d stopped at %0d outstanding, expected its limit %0d", channel,
+                     xbar_outstanding[channel], software_limit[channel]));
+    end
+
+    // held slots in allocation order, each with the requests it still has waiting
+    for (int s = 0; s < NSLOTS; s++) begin
+      if (slot_held[s]) begin
+        order.push_back(s);
+        for (int i = order.size() - 1; i > 0 && slot_allocated[order[i]] < slot_allocated[order[i-1]]; i--) begin
+          slot = order[i];
+          order[i] = order[i-1];
+          order[i-1] = slot;
+        end
+      end
+    end
+    foreach (order[i]) begin
+      left = requests_left(order[i], channel);
+      if (slot_seen[order[i]] + left != slot_total[order[i]]) begin
+        fail($sformatf("slot %0d still had requests to send on other channels %0d cycles after its handshake",
+                       order[i], cycle - slot_allocated[order[i]]));
+      end
+      repeat (left) expected.push_back(order[i]);
+    end
+
+    if (expected.size() == 0 || expected[0] == expected[expected.size() - 1]) begin
+      fail($sformatf("starved channel %0d holds requests of fewer than two slots, so their order is not tested", channel));
+    end
+
+    // one credit at a time
+    foreach (expected[i]) begin
+      requests = channel_requests[channel];
+      credit_single[channel] = 1;
+      while (credit_single[channel] != 0) begin
+        @(tick);
+      end
+      while (channel_requests[channel] == requests && cycle < credit_on_port[channel] + 40) begin
+        @(tick);
+      end
+      if (channel_requests[channel] == requests) begin
+        fail($sformatf("a credit on starved channel %0d released no request", channel));
+        break;
+      end
+      if (last_request_slot[channel] != expected[i]) begin
+        slot = last_request_slot[channel];
+        fail($sformatf("starved channel %0d sent slot %0d (allocated in cycle %0d) while slot %0d (allocated in cycle %0d) had requests waiting longer",
+                       channel, slot, slot_allocated[slot], expected[i], slot_allocated[expected[i]]));
+        break;
+      end
+    end
+    $display("slot order on channel %0d: %0d requests released one credit at a time, from %0d slots up to slot %0d",
+             channel, expected.size(), order.size(), order.max()[0]);
+    credit_withheld[channel] = 1'b0;
+    wait_idle(3000);
   endtask
 
   task automatic test_lane_fill();
@@ -1294,10 +1444,50 @@ module cri_tb;
     end
   endtask
 
+  // Four long walks wait at one starved channel, each with four requests queued there. The slot
+  // given first is loaded first, second or third among them, as a one-sector descriptor holds it
+  // until the earlier walks have been taken. Queued requests must still leave in walk order.
+  task automatic walks_at_starved_channel(int channel);
+    int earlier;
+    int serial;
+    int slot;
+    int start;
+    earlier = (channel + 1) % 3;
+    credit_withheld[channel] = 1'b1;
+    if (earlier > 0) begin
+      serial = accepted;
+      send(make_descriptor({39'(random64()), 4'((channel + 8) % NCHAN), 5'h0}, 32'h0, 1, 1, 8'(random64()), 16'h0));
+      wait_handshakes(200);
+      slot = slot_of_serial(serial);
+      start = cycle;
+      while (slot >= 0 && slot_seen[slot] == 0 && cycle - start < 200) begin
+        @(tick);
+      end
+      // its retire comes two or more cycles after its request, after these handshakes
+      for (int i = 0; i < earlier; i++) begin
+        send_even(64, 2);
+      end
+      while (slot_of_serial(serial) >= 0 && cycle - start < 200) begin
+        @(tick);
+      end
+    end
+    for (int i = earlier; i < 4; i++) begin
+      send_even(64, 2);
+    end
+    wait_handshakes(200);
+    wait_cycles(150);
+    if (xbar_outstanding[channel] != software_limit[channel]) begin
+      fail($sformatf("starved channel %0d stopped at %0d outstanding, expected its limit %0d", channel,
+                     xbar_outstanding[channel], software_limit[channel]));
+    end
+    credit_withheld[channel] = 1'b0;
+    wait_idle(2000);
+  endtask
+
   task automatic test_starved_retire();
     int retired_before;
     int starved;
-    watchdog_cycles = 12000;
+    watchdog_cycles = 24000;
     credit_delay_low = 2;
     credit_delay_high = 12;
 
@@ -1334,6 +1524,10 @@ module cri_tb;
       wait_cycles(100);
       credit_withheld[channel] = 1'b0;
       wait_idle(1000);
+    end
+
+    for (int channel = 0; channel < NCHAN; channel++) begin
+      walks_at_starved_channel(channel);
     end
 
     // stretches without credit on a changing set of channels, long walks among short ones
