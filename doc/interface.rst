@@ -481,7 +481,8 @@ Where requests meet
      - the intake closes, the slots drain, masks and limits load together, and the intake reopens
    * - order of requests
      - within one slot and one channel, walk order. Across slots on a channel, the pick takes the
-       request of the slot allocated earliest among those whose requests wait in the channel's queue
+       request of the slot whose descriptor was accepted earliest (its handshake cycle) among those
+       whose requests wait in the channel's queue
        (at most four per slot), so requests that have all arrived leave oldest slot first. When a
        request reaches the queue is up to the generator, so between requests that arrive at
        different times the order is free. Across channels, free
@@ -576,7 +577,7 @@ kept in the document Port budgets with each instance's worst flat slack.
 Bench figures
 =============
 
-The top-level testbench measures three figures at the ports. Its crossbar model returns credits and
+The top-level testbench measures four figures at the ports. Its crossbar model returns credits and
 its copy unit model keeps ``desc_valid`` high.
 
 .. list-table::
@@ -608,3 +609,12 @@ its copy unit model keeps ``desc_valid`` high.
        which the request it enables is on ``chan_valid[c]``, on a channel held at its limit with
        requests waiting. The design gives 4.
      - 6 or less
+   * - ``lane_fill_rate``
+     - ``test=lane_fill``
+     - Requests per cycle over all channels in the steady window, as for ``sector_rate``, with reset
+       masks and 120 descriptors of 2- or 3-sector rows (16 to 40 rows) at a row stride of 17
+       sectors. Such a group puts two sectors on one channel, so the oldest context's prefix stops
+       early and the younger contexts fill the lanes. The hashing is even, so the goal is the
+       throughput goal.
+     - 3.96 or more
+
