@@ -63,6 +63,7 @@ $(PART)/6_cts.odb: $(PART)/6_cts.hash $(PART)/5_place.odb
 $(PART)/views/cri_part.lef: $(PART)/views.hash $(PART)/5_place.odb
 	$(call part_stage,views_slow,CORNER=slow $(OPENROAD) flow/lib/views.tcl)
 	$(call part_stage,views_fast,CORNER=fast $(OPENROAD) flow/lib/views.tcl)
+	$(call part_stage,views_typical,CORNER=typical $(OPENROAD) flow/lib/views.tcl)
 
 .PHONY: cri_part-synth cri_part-floorplan cri_part-pdn cri_part-gplace cri_part-place cri_part-views \
 	cri_part-cts

@@ -35,7 +35,7 @@ load_ff = 4
 
 # scan pins in functional mode, where they are idle
 [[timing.port]]
-name = ["scan_in"]
+name = ["scan_en", "scan_in"]
 modes = ["func"]
 input_ns = [0.0, 0.625]
 

@@ -24,7 +24,7 @@ proc read_libs {} {
             read_liberty -corner $corner $lib
         }
         foreach macro $macros {
-            read_liberty -corner $corner [macro_lib $macro]
+            read_liberty -corner $corner [macro_lib $macro $corner]
         }
     }
 }
@@ -64,11 +64,35 @@ proc read_constraints {} {
     }
 }
 
+# An endpoint that OpenSTA calls unconstrained may still have a bound from a
+# set_max_delay, as an asynchronous input's synchroniser does.
+proc bounded_by_max_delay {pin} {
+    set paths [find_timing_paths -to [get_pins $pin] -path_delay max]
+    return [expr {[llength $paths] && [get_property [lindex $paths 0] slack] ne "INF"}]
+}
+
 # Every input has a delay, every register a clock and every endpoint a
 # check, with no combinational loop. OpenSTA counts no output port among the
 # unconstrained endpoints, so each output must also show a finite slack.
 proc check_constrained {} {
-    set errors [sta::check_timing_cmd 1 1 1 1 1 1 1]
+    set errors {}
+    foreach error [sta::check_timing_cmd 1 1 1 1 1 1 1] {
+        set message [lindex $error 0]
+        set objects {}
+        foreach object [lrange $error 1 end] {
+            if {[string match "*missing set_input_delay*" $message] && [info exists ::asynchronous_inputs] &&
+                $object in $::asynchronous_inputs} {
+                continue
+            }
+            if {[string match "*unconstrained endpoints*" $message] && [bounded_by_max_delay $object]} {
+                continue
+            }
+            lappend objects $object
+        }
+        if {[llength $objects]} {
+            lappend errors [list $message {*}$objects]
+        }
+    }
     foreach error $errors {
         puts [lindex $error 0]
         foreach object [lrange $error 1 end] {

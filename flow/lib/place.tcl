@@ -55,6 +55,10 @@ foreach {name milliwatts} $macro_power_mw {
         }
     }
 }
+# The platform gives M8 and M9 no resistance, which stops the analysis
+# (PSM-0021), so they take the extraction rules' sheet values.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
 foreach net {VDD VSS} {
     analyze_power_grid -net $net -corner slow
 }

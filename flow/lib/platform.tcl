@@ -37,10 +37,18 @@ proc kit_lefs {vts} {
 }
 
 # the queue and table macros have one typical view, used at every corner
-proc macro_lib {name} {
+# A hardened block's views come from its own build (block_views in setup.tcl):
+# NAME.lef and NAME_CORNER.lib in the folder given for NAME.
+proc macro_lib {name {corner slow}} {
+    if {[info exists ::block_views] && [dict exists $::block_views $name]} {
+        return [dict get $::block_views $name]/${name}_$corner.lib
+    }
     return $::lib_dir/$name.lib
 }
 
 proc macro_lef {name} {
+    if {[info exists ::block_views] && [dict exists $::block_views $name]} {
+        return [dict get $::block_views $name]/$name.lef
+    }
     return $::lef_dir/$name.lef
 }

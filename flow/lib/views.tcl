@@ -12,7 +12,7 @@ foreach lib [kit_libs $corner $vt_list] {
     read_liberty -corner $corner $lib
 }
 foreach macro $macros {
-    read_liberty -corner $corner [macro_lib $macro]
+    read_liberty -corner $corner [macro_lib $macro $corner]
 }
 source $platform_dir/setRC.tcl
 
@@ -26,4 +26,13 @@ file mkdir $build/views
 write_timing_model -library_name ${design}_$corner -cell_name $design $build/views/${design}_$corner.lib
 if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $build/views/$design.lef
+
+    # The top mirrors two of the four copies, which the LEF must allow.
+    set lef [open $build/views/$design.lef]
+    set text [read $lef]
+    close $lef
+    regsub {(\n  SIZE [^\n]*;)} $text "\\1\n  SYMMETRY X Y ;" text
+    set lef [open $build/views/$design.lef w]
+    puts -nonewline $lef $text
+    close $lef
 }

@@ -1,0 +1,89 @@
+# cri_top settings
+
+set design cri_top
+set rtl_files {
+    rtl/cri_pkg.sv
+    rtl/cri_clock_gate.sv
+    rtl/cri_sync.sv
+    rtl/cri_apb_regs.sv
+    rtl/cri_cfg_sync.sv
+    rtl/cri_intake.sv
+    rtl/cri_desc_ram.sv
+    rtl/cri_desc_table.sv
+    rtl/cri_hash.sv
+    rtl/cri_walker.sv
+    rtl/cri_producer.sv
+    rtl/cri_lane_arbiter.sv
+    rtl/cri_sector_gen.sv
+    rtl/cri_retire.sv
+    rtl/cri_steer.sv
+    rtl/cri_spine.sv
+    rtl/cri_top.sv
+}
+set threads 6
+
+# macros
+# The partition is the abstract of its placed block, in synthesis too.
+set macros {fakeregfile_64x64 cri_part}
+set block_views {cri_part build/cri_part/views}
+
+# constraints
+set func_sdc constraints/cri_top.func.sdc
+set clock_port clk
+set clock_period 1250
+
+# The flow leaves scan_en free, so that shift paths see hold repair, while
+# the sign-off modes hold it at 0 or 1.
+set flow_free_ports {scan_en}
+set shift_period 10000
+
+# The reset pins are asynchronous: a set_max_delay bounds them, with no
+# input delay.
+set asynchronous_inputs {rst_n link_rst_n presetn}
+
+# synthesis
+# The first flavour gives the flops, ties and buffers.
+set vt_list {L R SL}
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7*}
+
+# floorplan
+# floorplan.tcl makes the die from the partitions' abstract, the channels and
+# the spine's area, in place of the flow's sizing by utilisation. The spine
+# fills the corridor's and the channels' rows to the target utilisation.
+set own_die 1
+set target_utilisation 0.55
+set macro_halo 1.08
+
+# Repair buffers and resizing at placement grew the scan netlist by this share.
+set placement_growth 0.05
+
+# routing
+# M8 and M9 carry only the power mesh.
+set min_layer M1
+set max_layer M7
+set signal_layers M2-M7
+set clock_layers M4-M7
+
+# power grid
+set macro_power_mw {fakeregfile_64x64 0.6}
+set ir_limit_pct 2.0
+
+# scan
+# The spine has three core chains and one pclk chain on top chains 16 to 19.
+# Chains 0 to 15 pass through the partitions and are wired in the RTL. A
+# chain never ends on a synchroniser's first stage.
+set scan_chains 4
+set scan_enable scan_en
+set scan_in scan_in
+set scan_out scan_out
+set scan_ports {16 17 18 19}
+set scan_clocks {clk clk clk pclk}
+set scan_never_last {*.meta_q*}
+set scan_swap {
+    DFFHQNx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L
+    DFFHQNx2_ASAP7_75t_L SDFHx2_ASAP7_75t_L
+    DFFHQNx3_ASAP7_75t_L SDFHx3_ASAP7_75t_L
+}
+
+# placement
+set place_density 0.62

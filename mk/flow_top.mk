@@ -1,0 +1,69 @@
+# top-level flow targets
+
+# cri_top flow, stage by stage
+# The stages keep hash files as the partition's do. The partition enters as
+# the abstract of its placed block, from synthesis on.
+TOP := build/cri_top
+TOP_ENV := BLOCK=cri_top BUILD=$(TOP)
+TOP_RTL := $(shell echo 'source flow/cri_top/setup.tcl; puts [join $$rtl_files]' | tclsh)
+TOP_COMMON := flow/lib/platform.tcl flow/lib/openroad.tcl flow/cri_top/setup.tcl
+TOP_SDC := constraints/cri_top.func.sdc
+TOP_VIEWS := $(PART)/views/cri_part.lef $(PART)/views/cri_part_slow.lib $(PART)/views/cri_part_fast.lib
+
+TOP_INPUTS_1_synth := $(TOP_RTL) $(TOP_VIEWS) flow/lib/platform.tcl flow/cri_top/setup.tcl \
+	flow/lib/synth.tcl
+TOP_INPUTS_2_floorplan := $(TOP)/1_synth.hash $(TOP_COMMON) $(TOP_VIEWS) flow/lib/floorplan.tcl \
+	flow/lib/scan_swap.tcl flow/cri_top/floorplan.tcl
+TOP_INPUTS_3_pdn := $(TOP)/2_floorplan.hash $(TOP_COMMON) flow/lib/pdn.tcl flow/cri_top/pdn.tcl
+TOP_INPUTS_4_gplace := $(TOP)/3_pdn.hash $(TOP_COMMON) $(TOP_SDC) flow/lib/gplace.tcl \
+	flow/lib/scan_stitch.tcl
+TOP_INPUTS_5_place := $(TOP)/4_gplace.hash $(TOP_COMMON) $(TOP_SDC) flow/lib/place.tcl
+
+$(TOP)/1_synth.hash: $(PART)/views/cri_part.lef
+$(TOP)/2_floorplan.hash: $(TOP)/1_synth.hash
+$(TOP)/3_pdn.hash: $(TOP)/2_floorplan.hash
+$(TOP)/4_gplace.hash: $(TOP)/3_pdn.hash
+$(TOP)/5_place.hash: $(TOP)/4_gplace.hash
+
+$(TOP)/%.hash: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(TOP_INPUTS_$*) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# A stage's log is printed in part when it fails.
+define top_stage
+	@echo "cri_top: $(1)"
+	@$(TOP_ENV) $(2) > $(TOP)/$(1).log 2>&1 || { tail -30 $(TOP)/$(1).log; exit 1; }
+endef
+
+$(TOP)/1_synth.v: $(TOP)/1_synth.hash
+	$(call top_stage,1_synth,yosys -c flow/lib/synth.tcl)
+
+$(TOP)/2_floorplan.odb: $(TOP)/2_floorplan.hash $(TOP)/1_synth.v
+	$(call top_stage,2_floorplan,$(OPENROAD) flow/lib/floorplan.tcl)
+
+$(TOP)/3_pdn.odb: $(TOP)/3_pdn.hash $(TOP)/2_floorplan.odb
+	$(call top_stage,3_pdn,$(OPENROAD) flow/lib/pdn.tcl)
+
+$(TOP)/4_gplace.odb: $(TOP)/4_gplace.hash $(TOP)/3_pdn.odb
+	$(call top_stage,4_gplace,$(OPENROAD) flow/lib/gplace.tcl)
+
+$(TOP)/5_place.odb: $(TOP)/5_place.hash $(TOP)/4_gplace.odb
+	$(call top_stage,5_place,$(OPENROAD) flow/lib/place.tcl)
+
+.PHONY: cri_top-synth cri_top-floorplan cri_top-pdn cri_top-gplace cri_top-place
+cri_top-synth: $(TOP)/1_synth.v
+cri_top-floorplan: $(TOP)/2_floorplan.odb
+cri_top-pdn: $(TOP)/3_pdn.odb
+cri_top-gplace: $(TOP)/4_gplace.odb
+cri_top-place: $(TOP)/5_place.odb
+
+# early sign-off
+# CI doesn't place the top, so cri_top-early judges the synthesised netlist;
+# cri_top-early-placed judges the placed database.
+.PHONY: cri_top-early cri_top-early-placed
+cri_top-early: $(TOP)/1_synth.v
+	signoff run signoff/cri_top.toml --early $(TOP)/1_synth.v --out $(TOP)/early_synth
+
+cri_top-early-placed: $(TOP)/5_place.odb
+	signoff run signoff/cri_top.toml --early $(TOP)/5_place.odb --out $(TOP)/early_placed
