@@ -133,12 +133,15 @@ in the same way.
        and the lane bus of about 100 um to the farthest bank in one cycle.
      - ``test=channel_rate``, ``test=starved_retire``
    * - D3
-     - Table macros east of the west pin zone (x = 64 and 80 um) instead of at the west end. At
-       28 um they fill the corridor's height and would stand where the west pair's banks must be.
-     - low
-     - Checked: corridor height (28 um plus 1 um above and below), the intake's write path of about
-       60 um in one cycle, and pins facing the generator.
-     - floorplan check in CI (keep-outs, macro orientation)
+     - The spine of about 36,000 logic cells (6,708 um² with scan and repair) does not fit the first
+       cut's 30 um corridor (5,700 um²): global placement stopped with GPL-0301. The partitions came
+       out at 104.112 x 61.560 um, which would have left a 17.6 um east channel in a 238 um die.
+     - high
+     - The die follows from the partition's abstract, the channels and the spine's area: 222.480 x
+       197.640 um with a 66.42 um corridor at 55%, the notch as tall as the corridor and a fifth of
+       the width deep, every channel 12 um or less. The descriptor macros stay at the west end
+       beside the intake.
+     - floorplan check in CI (utilisation, keep-outs, pin sides, macro orientation); top placement
    * - D4
      - Release broadcast dropped. The partition's age matrix keeps one bit per slot pair, and an
        allocate rewrites every pair of its slot.

@@ -331,64 +331,67 @@ context reload, not by the lanes.
 Floorplan
 =========
 
-The die is 238 x 170 um. Two partitions sit on the north edge at R0 and two on the south edge,
+The die is rectangular. Two partitions sit on the north edge at R0 and two on the south edge,
 mirrored about the x axis (MX), so that in every instance the spine-side pins face the spine and the
 channel pins face the outer edge. The spine corridor runs through the middle from the west edge. The
-SM's L1 tag pipeline sits in a notch in the middle of the east edge, which is a placement and routing
-blockage on every layer.
+SM's L1 tag pipeline sits in a notch in the middle of the east edge, which is a placement blockage and
+a routing obstruction on every layer, with no rows or supply shapes inside. flow/cri_top/floorplan.tcl
+derives every figure below from the partition's abstract and the spine's synthesised area, so they
+follow the design. The figures here are those of commit 1495393.
 
 .. list-table:: Placement (um, origin at the south-west corner)
    :header-rows: 1
-   :widths: 28 22 22 28
+   :widths: 28 24 24 24
 
    * - Item
      - x
      - y
      - Orientation or note
    * - ``u_part_sw``
-     - 2 to 114
-     - 2 to 68
+     - 2.160 to 106.272
+     - 1.890 to 63.450
      - MX
    * - ``u_part_se``
-     - 124 to 236
-     - 2 to 68
+     - 116.208 to 220.320
+     - 1.890 to 63.450
      - MX
    * - ``u_part_nw``
-     - 2 to 114
-     - 102 to 168
+     - 2.160 to 106.272
+     - 133.650 to 195.210
      - R0
    * - ``u_part_ne``
-     - 124 to 236
-     - 102 to 168
+     - 116.208 to 220.320
+     - 133.650 to 195.210
      - R0
    * - spine corridor
-     - 0 to 190
-     - 70 to 100
+     - 0 to 177.984
+     - 65.340 to 131.760
      - top-level cells only
    * - notch
-     - 190 to 238
-     - 70 to 100
+     - 177.984 to 222.480
+     - 65.340 to 131.760
      - blockage on all layers
    * - descriptor table A, B
-     - 64.00 and 80.00 (each 8.36 wide)
-     - 71 to 99
-     - both MY, pins facing east
+     - 11.988 and 30.348 (each 8.36 wide)
+     - 84.510 to 112.510
+     - both MY, pins facing east, each with a 3.13 um strip for hold buffers at its pin edge
 
 Sizes
 -----
 
-The heights add up as 2 + 66 + 2 + 30 + 2 + 66 + 2 = 170 um, with 2 um channels at the die edges and
-on both sides of the corridor. The widths add up as 2 + 112 + 10 + 112 + 2 = 238 um. The 10 um
-channel between the west and east pairs is what the width leaves, and it is within the 12 um limit on
-top channels. The notch is a fifth of the width deep (238 / 5 = 47.6, rounded to 48 um) and as tall
-as the corridor, so the spine stops at x = 238 - 48 = 190 um.
+The partition is the first cut of 112 x 66 um scaled by 0.93 on both sides, 104.112 x 61.560 um,
+which its first synthesis (13,114 cells) fills to 52% with macros. The widths add up as
+2.160 + 104.112 + 9.936 + 104.112 + 2.160 = 222.480 um on the site and track grid of 0.432 um, so the
+channel between the west and east pairs is 9.936 um, within the 12 um limit on top channels. The
+notch is a fifth of the width deep (44.496 um on the site grid), so the spine stops at x = 177.984 um.
 
-The corridor height comes from the descriptor macros. Each ``fakeregfile_64x64`` is 8.36 x 28.0 um
-with its pins on one long edge, and 28 um plus 1 um clearance above and below gives 30 um.
-
-A partition is 112 um wide, four channel slices of 28 um, and 66 um tall. Each ``fakeregfile_128x64``
-is 8.36 x 33.6 um, and at mid-height it leaves (66 - 33.6) / 2 = 16.2 um, 60 cell rows of 0.27 um,
-above and below it.
+The corridor's height comes from the spine. Its synthesised cells, with scan flops swapped in and 5%
+for repair, take 6,708 um². With the two descriptor macros, their halos and hold-buffer strips, the
+corridor's rows and those of the centre channel hold them at 55% when the corridor is 65.93 um tall,
+rounded up to 66.42 um of rows. The heights then add up as
+1.890 + 61.560 + 1.890 + 66.420 + 1.890 + 61.560 + 2.430 = 197.640 um. The notch is as tall as the
+corridor. The first cut had a 30 um corridor for a spine of 14,000 cells; the spine's generator
+holds about 36,000 logic cells (run record Sector generator rework), which is why the die is taller.
 
 .. list-table:: Areas
    :header-rows: 1
@@ -397,56 +400,42 @@ above and below it.
    * - Item
      - um²
      - Share
-   * - die
-     - 40,460
+   * - die (222.480 x 197.640)
+     - 43,971
      - 100%
-   * - four partitions (7,392 each)
-     - 29,568
-     - 73.1%
-   * - spine corridor (190 x 30)
-     - 5,700
-     - 14.1%
-   * - notch (48 x 30)
-     - 1,440
-     - 3.6%
+   * - four partitions (6,409 each)
+     - 25,637
+     - 58.3%
+   * - spine corridor (177.984 x 66.420)
+     - 11,822
+     - 26.9%
+   * - notch (44.496 x 66.420)
+     - 2,955
+     - 6.7%
    * - channels and edge margins
-     - 3,752
-     - 9.3%
+     - 3,557
+     - 8.1%
 
 Partition utilisation
 ---------------------
 
-The target is 52% with macros, 3,844 um² of the 7,392 um² partition. The four queue macros take
-4 x 8.36 x 33.6 = 1,124 um² (15.2%), which leaves 2,720 um² for 20,000 cells, 0.136 um² a cell on
-average.
-
-Our estimate of the partition's cells is below that. It holds about 2,600 flip-flops: per channel 65
-input register bits, 224 bits of per-slot head, tail and count, 65 output register bits and about 22
-bits of credit and issue state, then 1,024 bits of age matrix and 46 of broadcasts, resets and
-``slot_busy``. As scan flops (``SDFHx1``, 0.36 um²) they take about 940 um². The other 17,400 cells at
-about 0.09 um² take 1,570 um², for 2,510 um² in all. With the macros this is 3,630 um², 49%, and the
-remaining 210 um² up to 52% covers clock buffers and repeaters. These are estimates until the first
-synthesis.
+The target is 52% with macros. The four queue macros take 4 x 8.36 x 33.6 = 1,124 um², 18.5% of the
+6,056 um² core. Synthesis gives 13,114 cells (2,036 flip-flops, 129 clock gates) of 1,733 um², the scan
+swap adds 148 um², and taps and repair buffers bring placement to 51.1% (run record Partition: first synthesis and placement).
+The partition has fewer cells than the 20,000 estimated, at the planned NSLOTS of 32.
 
 Each macro input needs room for about five hold buffers, because the macro's 50 ps hold time is not
 met by a flip-flop launch at the fast corner. ``wmask_in`` is tied high (every write is a whole
-request), so 80 inputs are timed (enables, 7 + 7 address bits, 64 data bits) and a macro needs about
-400 buffers, 23 um² of ``HB1xp67``. They sit in the slice beside the macro's pin edge.
+request), so 80 inputs are timed (enables, 7 + 7 address bits, 64 data bits). A soft blockage of
+2.65 um beside each macro's pin edge keeps room for them.
 
 Spine utilisation
 -----------------
 
-The spine's cell estimate in the requirements is 14,000. The generator in this specification has 16
-hash lanes and four 8-entry sector buffers, and our count of the spine comes to about 5,700
-flip-flops and 19,000 cells. The flip-flops are mostly in the contexts (2,700, of which 1,540 are the
-sector buffers), the four banks (1,400) and the configuration registers in both domains (900). The
-sixteen hash lanes alone are about 5,400 gates. This gives about 3,800 um² of cells (estimate), and
-with the two table macros (468 um²) 75% of the 5,700 um² corridor.
-
-That is dense for a 30 um corridor that also carries the east-west buses. The first synthesis decides
-it. If its area confirms the estimate, the corridor grows to 38 um (for 60%:
-(3,800 + 468) / 0.6 / 190 = 37.5 um), the die to 178 um and the notch with it, and the partitions stay
-as they are.
+The spine synthesises to 43,633 cells, 36,031 without buffers, inverters and ties, against the
+customer's estimate of 14,000 and the top's ceiling of 42,000 logic cells. Most of it is the sector
+generator: two producers with four hash lanes and the row-start adders each, four contexts with
+12-entry sector buffers, and the lane fill. The corridor and centre channel hold it at 55%.
 
 .. list-table:: Corridor, west to east
    :header-rows: 1
@@ -454,43 +443,32 @@ as they are.
 
    * - x (um)
      - Contents
-   * - 0 to 62
-     - west pins (y 70 to 100), reset synchronisers, APB registers, configuration copy and intake in
-       the middle band. The bank of ``u_part_nw`` along the top 5 um and that of ``u_part_sw`` along
-       the bottom 5 um, under their pin zone
-   * - 64 to 90
-     - descriptor table A and B
-   * - 90 to 124
-     - sector generator, hash lanes, lane registers, retire
-   * - 124 to 184
-     - banks of ``u_part_ne`` (top) and ``u_part_se`` (bottom) under their pin zone, generator
-       contexts in the middle band
-   * - 184 to 190
-     - clearance to the notch
-
-The table macros cannot stand inside x = 2 to 62. At 28 um they fill the corridor's height, and the
-west pair's banks need the top and bottom of the corridor there. They are placed just east of that
-zone, both mirrored (MY) so that their pins face the generator, which reads them. The intake's write
-data reach them over the macros on M5 to M7, which the macros leave free.
+   * - 0 to 12
+     - west pins, reset synchronisers, APB registers and configuration copy
+   * - 12 to 43
+     - descriptor tables A and B with their hold-buffer strips, intake and walk queue around them
+   * - 43 to 178
+     - sector generator, lane registers, retire and the four steering banks, which placement puts
+       beside their partitions' pin zones
 
 Macros in the partition
 -----------------------
 
-The four queue macros form one row at y = 16.2 to 49.8 um (partition coordinates, R0), one in each
-channel slice, with their pins facing the middle of the partition. Macros 0 and 1 are mirrored (MY)
-at x = 1.08 and 29.16 um, and macros 2 and 3 are at R0 at x = 74.48 and 102.56 um, which places the
-row symmetrically about x = 56 um. The age matrix and the four pick trees sit in the middle band
-between macros 1 and 2 (x = 37.5 to 74.5 um), so no macro's address pins are more than about 50 um
-from the pick. Every macro has a 1 um placement halo.
+The four queue macros form one row at mid-height (y = 12.96 to 46.56 um in partition coordinates),
+one on the east side of each channel slice (a vertical quarter of the core, about 25.5 um wide), at
+x = 17.1, 42.6, 68.1 and 94.7 um. Every macro has all its pins on its west edge (M4), so at R0 they
+face the slice's own logic: the input register, queue state and pick of that channel. Every macro has
+a 1.08 um halo and the hold-buffer strip at its pin edge. The age matrix, shared by the four picks,
+is placed by the tool, which puts it in the middle band between the slices.
 
 Pins
 ----
 
-Channel pins are on the partition's outer edge over their slice (local channel j at x = 28j to
-28j + 28), and the top's channel pins are on the die edge 2 um beyond them. Spine-side pins are in the
-western 60 um of the spine-facing edge, at x = 2 to 62 um for the west pair and 124 to 184 um for the
-east pair. The east pair's zone then ends 6 um short of the notch, and one abstract serves all four
-instances. The partition's clock pin is at the middle of this zone.
+Channel pins are on the partition's outer edge over their slice, and the top's channel pins are on
+the die edge straight across from them, on the same layer. Spine-side pins are in the western 60 um
+of the spine-facing edge (the last at x = 58.5 um), at x = 4.2 to 62.6 um for the west pair and 118.2
+to 174.7 um for the east pair. The east pair's zone then ends 3.3 um short of the notch, and one
+abstract serves all four instances.
 
 .. list-table:: Pin counts against track pitch
    :header-rows: 1
@@ -502,23 +480,23 @@ instances. The partition's clock pin is at the middle of this zone.
      - Tracks, use
    * - partition outer edge
      - 264
-     - 112 um, M5 (0.048 um)
-     - 2,333 tracks, 11%
+     - 104 um, M5 (0.048 um)
+     - 2,169 tracks, 12%
    * - partition spine-side zone
-     - 368
+     - 364
      - 60 um, M5 (0.048 um)
      - 1,250 tracks, 29%
    * - top north and south edges (each)
      - 528
-     - 2 x 112 um, M5
-     - 4,666 tracks, 11%
+     - 2 x 104 um, M5
+     - 4,338 tracks, 12%
    * - top west edge
      - 268
-     - 30 um (y 70 to 100), M4 (0.048 um) and M6 (0.064 um)
-     - 625 + 468 tracks, 25%
+     - 66 um (the corridor), M4 (0.048 um) and M6 (0.064 um)
+     - 1,383 + 1,037 tracks, 11%
 
-The partition's 368 spine-side pins are 304 inputs (request data 256, request valids 4, broadcasts 12,
-credit limits 24, clock, two resets, scan enable and 4 scan inputs) and 64 outputs (issue events 24,
+The partition's 364 spine-side pins are 300 inputs (request data 256, request valids 4, allocate
+broadcast 6, credit limits 24, clock, two resets, scan enable and 4 scan inputs) and 64 outputs (issue events 24,
 ``slot_busy`` 32, ``credit_error`` 4, scan outputs 4). The outer edge carries 4 x (64 + 1 + 1)
 channel pins. On the top's west edge are the descriptor port (135), retire (6), APB (81), clocks and
 resets (5) and scan (41). The east edge has no pins.
@@ -526,19 +504,17 @@ resets (5) and scan (41). The east edge has no pins.
 Wire lengths
 ------------
 
-Each bank sits in the half of the corridor next to its partition, under the pin zone, so a bank
-register is at most 15 um of corridor plus the 2 um channel from its partition pin, under 20 um in
-every instance. The long haul is inside the spine. The east zone starts 122 um east of the west zone,
-and the lane registers near x = 100 um are at most about 100 um from any bank register (98 um to
-the west end of the west zone, 84 um to the east end of the east zone). The
-partitions' first port budgets follow from these lengths and are kept in the document Port
-budgets. Both ends of every spine-side path are registers, and a 20 um wire costs
-under 20 ps at the slow corner.
+Each bank's registers connect straight to its partition's pins, so placement puts them in the strip
+of corridor beside that partition's pin zone, a few um of wire and the 1.89 um channel from the pin in
+every instance. The long haul is inside the spine: the east zone starts 114 um east of the west zone,
+and the lane registers reach the farthest bank over about 100 um in one cycle. The partitions' first
+port budgets follow from these lengths (the Port budgets document, which scripts/budget.py writes). Both ends of
+every spine-side path are registers.
 
 About 470 signals cross the corridor between the generator and the east zone: the four lanes
-(4 x 69), the broadcasts (12), the east pair's credit limits (48), issue events (48), busy vectors
-(64), credit error bits (8), scan chains (16) and resets. The corridor has 625 horizontal M4 tracks
-and 468 M6 tracks, so these take 43% of them.
+(4 x 69), the allocate broadcast (6), the east pair's credit limits (48), issue events (48), busy
+vectors (64), credit error bits (8), scan chains (16) and resets. The 66 um corridor has about 1,380
+horizontal M4 tracks and 1,040 M6 tracks, so these take under a fifth of them.
 
 
 Clocks
