@@ -22,7 +22,7 @@ STYLES = [
 ]
 
 
-def dump(db_path, json_path):
+def dump(db_path, json_path, strap_layers):
     import odb
 
     database = odb.dbDatabase.create()
@@ -42,7 +42,9 @@ def dump(db_path, json_path):
     for net in block.getNets():
         for swire in net.getSWires():
             for wire in swire.getWires():
-                if not wire.isVia() and wire.getWireShapeType() == "STRIPE":
+                if wire.isVia() or wire.getWireShapeType() != "STRIPE":
+                    continue
+                if strap_layers == "all" or wire.getTechLayer().getName() in strap_layers.split(","):
                     shapes["straps"].append(corners(wire))
 
     for term in block.getBTerms():
@@ -105,18 +107,20 @@ def render(shapes, png_path, title):
 
 def main():
     if sys.argv[1:2] == ["--dump"]:
-        dump(sys.argv[2], sys.argv[3])
+        dump(sys.argv[2], sys.argv[3], sys.argv[4])
         return
 
     parser = argparse.ArgumentParser()
     parser.add_argument("database")
     parser.add_argument("png")
     parser.add_argument("--title", default="")
+    # A top's M7 to M9 mesh covers the whole die, so it can be left out.
+    parser.add_argument("--straps", default="all", help="layers whose straps are drawn, such as M5,M6")
     args = parser.parse_args()
 
     with tempfile.TemporaryDirectory() as folder:
         json_path = Path(folder) / "shapes.json"
-        subprocess.run(["openroad", "-python", "-exit", __file__, "--dump", args.database, str(json_path)],
+        subprocess.run(["openroad", "-python", "-exit", __file__, "--dump", args.database, str(json_path), args.straps],
                        check=True, stdout=subprocess.DEVNULL)
         shapes = json.loads(json_path.read_text())
     render(shapes, args.png, args.title)

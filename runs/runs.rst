@@ -1,0 +1,84 @@
+Runs
+====
+
+Every run that decided something, newest last. Slack is at the slow corner (SS, 0.63 V, 100 C) with
+5% derates and 35 ps uncertainty; hold at the fast corner. Placement runs use ideal clocks. Trial
+placements of the spine alone (no top floorplan, repair_design only unless stated) size the spine
+before the top level. A dash is a figure that the stage does not produce.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 17 9 13 9 10 7 8 6 21
+
+   * - Run (record)
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area
+   * - spine, first RTL (Spine synthesis)
+     - 57468de
+     - trial placement
+     - -185
+     - -18,972
+     - -
+     - -
+     - -
+     - 52,418 cells, 6,958 um²
+   * - spine, one shared producer (Generator rework)
+     - not kept
+     - trial placement
+     - -200
+     - -18,800
+     - -
+     - -
+     - -
+     - 34,779 cells
+   * - spine, two producers (Generator rework)
+     - 54bba3d
+     - trial placement
+     - -229
+     - -10,970
+     - -
+     - -
+     - -
+     - 45,686 cells, 6,556 um²
+   * - spine, split selects (Generator rework)
+     - 05622dc
+     - trial placement, with repair_timing
+     - -2
+     - -9
+     - -
+     - -
+     - -
+     - 37,561 logic cells
+   * - cri_part (Partition placement)
+     - 03e43d7
+     - 5_place
+     - +333
+     - 0
+     - -3.0
+     - -
+     - -
+     - 13,114 cells, 51.1%
+   * - cri_part clock tree trial (Partition placement)
+     - 03e43d7
+     - 6_cts
+     - +222
+     - 0
+     - +7.8
+     - -
+     - -
+     - 56%, 2,396 hold buffers
+   * - cri_top (Top level placement)
+     - 1495393
+     - 5_place
+     - +39.3
+     - 0
+     - -
+     - -
+     - -
+     - 43,633 spine cells, die 222.48 x 197.64 um
