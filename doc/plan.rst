@@ -681,6 +681,9 @@ Bench figures.
 Sizing
 ======
 
-The per-slot queue state, the age matrix and the per-slot spine state scale with ``NSLOTS``. The
-descriptor slots set most of the area, and 32 slots are planned. ``NSLOTS`` stays at 32 unless the
-first synthesis is far from the cell estimates, and any value from 16 to 32 gives the same rate.
+The per-slot queue state, the age matrix and the per-slot spine state scale with ``NSLOTS``, and any
+value from 16 to 32 gives the same rate. At the planned 32 the first syntheses give 13,114 cells per
+partition and 43,633 in the spine, 96,089 in all against the estimate of about 94,000, so
+``NSLOTS`` stays at 32. The split differs from the estimate (20,000 a partition and 14,000 in the
+spine): the partition's queues are in the macros, and the sector generator that the throughput needs
+is most of the spine.
