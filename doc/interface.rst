@@ -104,8 +104,9 @@ credits are on the north edge and channels 8 to 15 on the south edge. The east e
      - out
      - 1024
      - ``clk``
-     - not reset
-     - channel c's request in bits 64c+63 to 64c, meaningful with ``chan_valid[c]``
+     - 0 (link)
+     - channel c's request in bits 64c+63 to 64c while ``chan_valid[c]`` is high, and zero while it
+       is low
    * - ``chan_credit``
      - in
      - 16

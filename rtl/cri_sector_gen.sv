@@ -58,7 +58,6 @@ module cri_sector_gen
   logic [1:0]                 served_q [2];
   logic [1:0]                 init_q;
   logic [3:0]                 state_select_q [2];
-  logic [NCTX-1:0]            served [2][4];
   logic [NCTX*ROWLEN_W-1:0]   walk_length;
   logic [NCTX*STRIDE_W-1:0]   walk_stride;
   logic [NCTX*ADDR_W-1:0]     walk_cursor;
@@ -83,16 +82,18 @@ module cri_sector_gen
   // mux inside it keeps two inputs after synthesis. Copies 0 and 2 of the state
   // select name the second context of the pair, copies 1 and 3 the first.
   for (genvar p = 0; p < 2; p++) begin : g_producer
+    logic [NCTX-1:0] served [4];
+
     always_comb begin
       for (int g = 0; g < 4; g++) begin
-        served[p][g] = '0;
-        served[p][g][2*p] = state_select_q[p][g] ^ g[0] ^ 1'b1;
-        served[p][g][2*p+1] = state_select_q[p][g] ^ g[0];
+        served[g] = '0;
+        served[g][2*p] = state_select_q[p][g] ^ g[0] ^ 1'b1;
+        served[g][2*p+1] = state_select_q[p][g] ^ g[0];
       end
     end
 
     cri_producer u_producer (
-      .served         (served[p]),
+      .served         (served),
       .init           (init_q[p]),
       .masks          (masks),
       .length         (walk_length),
