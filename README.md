@@ -44,13 +44,14 @@ clock trees and extracted parasitics are not judged yet.
 
 Closed: specification and interface; reference model and its tests; Murphi models of the slot life
 cycle and the pick pipeline; full RTL at NSLOTS = 32 with all 18 macros; the self-checking bench
-(twelve runs, all passing, mutants in CI); both levels placed within 5% of the period; CI (about 22
-minutes in a clean clone).
+(twelve runs, all passing, mutants in CI); both levels placed within 5% of the period; the
+four-state reset check of the top in Icarus; the scan shift simulation through the partition's four
+chains; CI (about 25 minutes in a clean clone).
 
 Open: clock trees (the partition's trial tree needed 2,396 hold buffers), routing, GDS and the full
 sign-off at both levels; partition views written after the clock tree; the top's IR drop; flat
-timing of the four instances and the budget table's flat slacks; the scan shift simulation and the
-four-state reset simulation; coverage in CI; RTL freeze. The spine's cell count is 2.6 times the
+timing of the four instances and the budget table's flat slacks; the scan shift simulation of the
+spine's four chains; the floorplan check of the placed top; coverage in CI; RTL freeze. The spine's cell count is 2.6 times the
 customer's estimate, within the top's ceiling.
 
 ## Use
@@ -63,6 +64,8 @@ customer's estimate, within the top's ceiling.
 | `make cri_part-ci` | the partition through global placement, its floorplan check and early sign-off |
 | `make cri_top-place` | the top from RTL to a placed database in build/cri_top, on the partition's views |
 | `make ci-function` | sign-off of lock, design, bench and mutants |
+| `make reset-x` | four-state simulation of cri_top through reset in Icarus |
+| `make scan-flush-part` | patterns shifted through every scan chain of the placed partition |
 | `bash .ci/run` | the CI test command |
 
 The tools are the installed OpenROAD, Yosys (with read_slang), Verilator, KLayout and the sign-off
