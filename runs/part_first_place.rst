@@ -25,3 +25,8 @@ A trial of the clock-tree stage (``make cri_part-cts``) gave setup +222 ps and h
 needed 2,396 hold buffers (5.2% more area, 56% utilisation), most of them on scan-in paths between
 gated and ungated branches, with 294 ps of register latency and 212 ps of skew to the clock gates.
 That is open work for the clock-tree stage.
+
+The flow stops on its own checks (an unconstrained endpoint or output, a constraint that matches
+nothing, a macro off the grid or overlapping, a supply pin on no net). Each was seen to fail once on
+a planted fault in a scratch copy: a misspelt port in the SDC, an output delay removed, a macro
+moved off the grid and a VDD pin disconnected. Those planted copies are not kept as tests.
