@@ -40,29 +40,62 @@ proc ungated {net} {
     return 1
 }
 
-set leaves {}
+# The queue macros need 50 ps of hold on every input, more than a flop's
+# clock-to-output covers. Each macro's clock pins get a buffer of their own,
+# driven from the register tree two levels above the nearest flops' leaf
+# buffer. The macro is then clocked about one buffer stage before its flops,
+# and that stage covers the hold instead of delay cells on its data pins.
+set leaf_buffers {}
 foreach inst [$block getInsts] {
-    set clock [$inst findITerm CLK]
-    if {$clock eq "NULL" || ![string match SDF* [[$inst getMaster] getName]]} {
+    if {![string match clkbuf_leaf_*_regs [$inst getName]]} {
         continue
     }
-    set net [$clock getNet]
-    if {$net ne "NULL" && [ungated $net]} {
-        lappend leaves [concat [$clock getAvgXY] [list $net]]
+    set input [[$inst findITerm A] getNet]
+    set parent [$input getFirstOutput]
+    if {$parent eq "NULL" || ![ungated $input]} {
+        continue
     }
+    set upper [[[$parent getInst] findITerm A] getNet]
+    set grandparent [$upper getFirstOutput]
+    if {$grandparent eq "NULL" || ![string match BUF* [[[$grandparent getInst] getMaster] getName]]} {
+        continue
+    }
+    set upper [[[$grandparent getInst] findITerm A] getNet]
+    lassign [[$inst findITerm A] getAvgXY] found x y
+    lappend leaf_buffers [list $x $y $upper]
 }
-foreach iterm $macro_clocks {
-    lassign [$iterm getAvgXY] found x y
+set dbu [$block getDbUnitsPerMicron]
+foreach macro [lsort -unique [lmap iterm $macro_clocks {$iterm getInst}]] {
+    set pins [lmap iterm $macro_clocks {expr {[$iterm getInst] eq $macro ? $iterm : [continue]}}]
+    set x 0
+    set y 0
+    foreach iterm $pins {
+        lassign [$iterm getAvgXY] found pin_x pin_y
+        set x [expr {$x + $pin_x / [llength $pins]}]
+        set y [expr {$y + $pin_y / [llength $pins]}]
+    }
     set best ""
     set best_distance 0
-    foreach leaf $leaves {
-        lassign $leaf found leaf_x leaf_y net
+    foreach leaf $leaf_buffers {
+        lassign $leaf leaf_x leaf_y net
         set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
         if {$best eq "" || $distance < $best_distance} {
             set best $net
             set best_distance $distance
         }
     }
-    $iterm connect $best
-    puts "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$best getName]"
+    set name [regsub -all {[^A-Za-z0-9_]} [$macro getName] _]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx8_ASAP7_75t_L] clkbuf_macro_$name]
+    set box [$macro getBBox]
+    $buffer setLocation [expr {int([$box xMin] - 2 * $dbu)}] [expr {int($y)}]
+    $buffer setPlacementStatus PLACED
+    $buffer setSourceType TIMING
+    [$buffer findITerm A] connect $best
+    set leaf [odb::dbNet_create $block clknet_macro_$name]
+    $leaf setSigType CLOCK
+    [$buffer findITerm Y] connect $leaf
+    foreach iterm $pins {
+        $iterm connect $leaf
+    }
+    puts "[$macro getName] clocks on [$buffer getName] from [$best getName]"
 }
