@@ -83,7 +83,7 @@ before the top level. A dash is a figure that the stage does not produce.
      - -
      - 43,633 spine cells, die 222.48 x 197.64 um
    * - cri_part clock tree, macro clock buffers (Clock tree hold study)
-     - this commit
+     - bbbb606
      - 6_cts
      - +266.4
      - 0
