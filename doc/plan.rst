@@ -70,8 +70,9 @@ The spine runs east and west through the middle of the die. Its units are listed
      - two 64x64 two-port macros (``cri_desc_ram`` around ``fakeregfile_64x64``), table A with
        descriptor bits 63:0 and table B with bits 127:64, both at address ``slot``
    * - sector generator
-     - ``cri_sector_gen`` with 16 ``cri_hash``
-     - four walker contexts and the arbitration into four lanes
+     - ``cri_sector_gen`` with ``cri_walker``, ``cri_producer``, ``cri_lane_arbiter`` and 8
+       ``cri_hash``
+     - four walker contexts, two producers and the arbitration into four lanes
    * - steering
      - ``cri_steer``
      - one bank per partition, placed beside that partition's pin zone
