@@ -46,7 +46,7 @@ Closed: specification and interface; reference model and its tests; Murphi model
 cycle and the pick pipeline; full RTL at NSLOTS = 32 with all 18 macros; the self-checking bench
 (twelve runs, all passing, mutants in CI); both levels placed within 5% of the period; the
 four-state reset check of the top in Icarus; the scan shift simulation through the partition's four
-chains; CI (about 25 minutes in a clean clone).
+chains; CI (about 20 minutes in a clean clone, 8 passed at da9c71c).
 
 Open: clock trees (the partition's trial tree needed 2,396 hold buffers), routing, GDS and the full
 sign-off at both levels; partition views written after the clock tree; the top's IR drop; flat
