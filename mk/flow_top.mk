@@ -21,7 +21,7 @@ TOP_INPUTS_4_gplace := $(TOP)/3_pdn.hash $(TOP_COMMON) $(TOP_SDC) flow/lib/gplac
 TOP_INPUTS_5_place := $(TOP)/4_gplace.hash $(TOP_COMMON) $(TOP_SDC) flow/lib/place.tcl
 TOP_INPUTS_6_cts := $(TOP)/5_place.hash $(TOP_COMMON) $(TOP_SDC) flow/lib/cts.tcl flow/cri_top/clock.tcl
 TOP_INPUTS_7_groute := $(TOP)/6_cts.hash $(TOP_COMMON) $(TOP_SDC) flow/lib/groute.tcl
-TOP_INPUTS_8_droute := $(TOP)/7_groute.hash $(TOP_COMMON) flow/cri_top/droute.tcl
+TOP_INPUTS_8_droute := $(TOP)/7_groute.hash $(TOP_COMMON) flow/lib/droute.tcl
 TOP_INPUTS_9_final := $(TOP)/8_droute.hash $(TOP_COMMON) $(TOP_SDC) flow/lib/final.tcl scripts/gds.sh \
 	$(PART)/9_final.gds
 
@@ -69,7 +69,7 @@ $(TOP)/7_groute.odb: $(TOP)/7_groute.hash $(TOP)/6_cts.odb
 	$(call top_stage,7_groute,$(OPENROAD) flow/lib/groute.tcl)
 
 $(TOP)/8_droute.odb: $(TOP)/8_droute.hash $(TOP)/7_groute.odb
-	$(call top_stage,8_droute,$(OPENROAD) flow/cri_top/droute.tcl)
+	$(call top_stage,8_droute,$(OPENROAD) flow/lib/droute.tcl)
 
 # The partitions' own layout goes into the top's GDS.
 $(TOP)/9_final.gds: $(TOP)/9_final.hash $(TOP)/8_droute.odb
