@@ -166,7 +166,9 @@ in the same way.
      - Checked: a free slot holds no request, so a stale order between free slots is never used,
        and a retired slot's queues are empty before its next allocate reaches the partition. Both
        model checks were rerun without the release.
-     - slot life-cycle and pick pipeline models; ``test=back_to_back``, ``test=random``
+     - slot life-cycle and pick pipeline models; ``test=back_to_back``, ``test=random``;
+       ``test=credit_latency``, in which every ordered pair of slots leaves every starved channel
+       back to back, oldest first, with each slot given again between rounds
    * - D5
      - A producer in every context made the spine 42,300 logic cells (over the top's ceiling of
        42,000) and 185 ps short at placement. One shared producer was too slow: it spends a cycle on

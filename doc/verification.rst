@@ -11,6 +11,24 @@ descriptors that are alone on channel 0. Only two contexts then have work on the
 figure falls to 0.80 when the outstanding loop grows to 10 cycles, while ``channel_rate`` with four
 busy contexts stays at 1.000.
 
+The ``credit_latency`` run also checks the age order of every pair of slots on every channel. A
+wrong age relation between two slots shows only when both have a request waiting and no slot between
+them in age does, which is when the channel sends the two back to back. The run has 32 rounds. In
+each, all 32 slots hold a descriptor with one sector on every channel, every channel is held at its
+credit limit until all requests wait, and then each channel gets one credit per request. The
+requests must leave in the order of the handshakes. The rounds follow the 32 zigzag paths over the
+slots (k, k+1, k-1, k+2, k-2 and so on, modulo 32), which between them put every ordered pair back
+to back exactly once. Every pair is therefore seen both ways round on all 16 channels.
+
+Between rounds every slot is given again in the next path's order, and each slot becomes the
+youngest in turn. As the slots of a round retire, each takes a one-sector descriptor on a key
+channel. The bench then releases the key requests one at a time in the next order and offers a new
+descriptor after each retire, when exactly one slot is free. Key requests leave a channel in
+allocation order, so slots that share a key channel must already be in the next order. The bench
+picks each key channel from ``desc_slot`` in the handshake cycle to meet that. The run fails if a
+channel sends another slot first, or if any ordered pair on any channel was not sent back to back.
+The check takes about 13,000 cycles.
+
 Coverage
 ========
 

@@ -225,7 +225,7 @@ module cri_tb;
   int channel_requests [NCHAN];
 
   // copy unit: descriptors are built when they are offered, from a queue of recipes
-  typedef enum int {EXPLICIT, EVEN, STRIDED, RANDOM, EMPTY} recipe_kind_t;
+  typedef enum int {EXPLICIT, EVEN, STRIDED, RANDOM, EMPTY, KEYED} recipe_kind_t;
   typedef struct {
     recipe_kind_t kind;
     int row_length;
@@ -236,6 +236,7 @@ module cri_tb;
   recipe_t send_queue [$];
   bit drive_valid = 1'b0;
   logic [127:0] drive_data = '0;
+  recipe_kind_t drive_kind = EXPLICIT;
   bit driver_paused = 1'b0;
   bit ready_seen = 1'b0;
   int slot_at_ready = 0;
@@ -257,6 +258,18 @@ module cri_tb;
   int window_start_count = 0;
   int length_in_window [int];
   int channel_zero_cycles [$];
+
+  // age order checks: the slots each channel must send next, and the pairs of slots sent
+  // back to back while both waited
+  int order_expected [NCHAN][$];
+  int order_previous [NCHAN];
+  bit order_recording = 1'b0;
+  bit pair_sent [NCHAN][NSLOTS][NSLOTS];
+
+  // key descriptors: each slot's place in the next age order, and the key channel it was given
+  int age_rank [NSLOTS];
+  int key_channel [NSLOTS];
+  int key_top [NCHAN];
 
   // model vectors
   logic [127:0] model_words [VECTOR_WORDS];
@@ -291,6 +304,8 @@ module cri_tb;
       last_request_cycle[channel] = -1;
       last_request_slot[channel] = -1;
       channel_requests[channel] = 0;
+      order_expected[channel].delete();
+      order_previous[channel] = -1;
     end
   endfunction
 
@@ -533,6 +548,25 @@ module cri_tb;
     end
   endfunction
 
+  // slot order on a channel whose waiting requests the bench knows
+  function automatic void check_order(int channel, int slot);
+    int expected;
+    if (order_expected[channel].size() == 0) begin
+      return;
+    end
+    expected = order_expected[channel].pop_front();
+    if (slot != expected) begin
+      fail($sformatf("chan_valid[%0d] sent slot %0d (handshake in cycle %0d) while slot %0d (handshake in cycle %0d) waited, accepted earlier",
+                     channel, slot, slot_allocated[slot], expected, slot_allocated[expected]));
+      order_expected[channel].delete();
+      return;
+    end
+    if (order_recording && order_previous[channel] >= 0 && order_previous[channel] != slot) begin
+      pair_sent[channel][order_previous[channel]][slot] = 1'b1;
+    end
+    order_previous[channel] = slot;
+  endfunction
+
   // crossbar
   function automatic void crossbar_accept(int channel);
     int due;
@@ -636,15 +670,61 @@ module cri_tb;
       STRIDED: return finish_descriptor(random64(), recipe.stride_sectors, recipe.row_length, recipe.row_count);
       RANDOM: return random_descriptor(recipe.row_length);
       EMPTY: return empty_descriptor();
+      KEYED: return finish_descriptor(random64() << 4, random64(), 1, 1);
       default: return recipe.descriptor;
     endcase
   endfunction
 
+  // With reset masks a sector's channel is its address bits 3:0, which are byte address bits 8:5.
+  function automatic logic [127:0] on_channel(logic [127:0] descriptor, int channel);
+    descriptor[8:5] = 4'(channel);
+    return descriptor;
+  endfunction
+
+  // A key descriptor's channel is the one whose key slots, in allocation order, all come before
+  // this slot in the next age order, and of those the one whose last key slot comes latest. That
+  // needs the fewest channels. A slot that fits no channel in use opens a new one, and -1 means
+  // that all 16 are in use.
+  function automatic int choose_key_channel(int slot);
+    int best;
+    best = -1;
+    for (int channel = 0; channel < NCHAN; channel++) begin
+      if (key_top[channel] >= 0 && key_top[channel] < age_rank[slot]
+          && (best < 0 || key_top[channel] > key_top[best])) begin
+        best = channel;
+      end
+    end
+    for (int channel = 0; channel < NCHAN && best < 0; channel++) begin
+      if (key_top[channel] < 0) begin
+        best = channel;
+      end
+    end
+    return best;
+  endfunction
+
+  function automatic void take_key_slot(int slot);
+    int channel;
+    channel = choose_key_channel(slot);
+    if (channel < 0) begin
+      fail($sformatf("slot %0d needs a seventeenth key channel, so the next age order cannot be built", slot));
+      return;
+    end
+    key_channel[slot] = channel;
+    key_top[channel] = age_rank[slot];
+  endfunction
+
   // copy unit
   function automatic void offer_next();
+    recipe_t recipe;
     if (!drive_valid && !driver_paused && send_queue.size() != 0) begin
+      recipe = send_queue.pop_front();
       drive_valid = 1'b1;
-      drive_data = build_descriptor(send_queue.pop_front());
+      drive_kind = recipe.kind;
+      drive_data = build_descriptor(recipe);
+    end
+    // desc_slot is a register that names the slot of a handshake in this cycle
+    if (drive_valid && drive_kind == KEYED) begin
+      drive_data = on_channel(drive_data, choose_key_channel(int'(desc_slot)) & 15);
     end
     desc_valid = drive_valid;
     desc_data = drive_valid ? drive_data : {random64(), random64()};
@@ -682,10 +762,14 @@ module cri_tb;
       handshake = drive_valid && ready_seen;
       if (handshake) begin
         accept_descriptor(slot_at_ready, drive_data);
+        if (drive_kind == KEYED) begin
+          take_key_slot(slot_at_ready);
+        end
       end
       for (int channel = 0; channel < NCHAN; channel++) begin
         if (valid_now[channel]) begin
           check_request(channel, chan_data[64*channel +: 64]);
+          check_order(channel, int'(chan_data[64*channel+43 +: 5]));
           crossbar_accept(channel);
         end
       end
@@ -1318,6 +1402,7 @@ module cri_tb;
     for (int part = 0; part < 4; part++) begin
       check_slot_order(4 * part + random_range(0, 3));
     end
+    check_age_pairs();
     end_checks();
   endtask
 
@@ -1418,6 +1503,209 @@ module cri_tb;
              channel, expected.size(), order.size(), order.max()[0]);
     credit_withheld[channel] = 1'b0;
     wait_idle(3000);
+  endtask
+
+  // held slots in the order of their handshakes
+  function automatic void held_by_age(ref int order [$]);
+    int slot;
+    order.delete();
+    for (int s = 0; s < NSLOTS; s++) begin
+      if (slot_held[s]) begin
+        order.push_back(s);
+        for (int i = order.size() - 1; i > 0 && slot_allocated[order[i]] < slot_allocated[order[i-1]]; i--) begin
+          slot = order[i];
+          order[i] = order[i-1];
+          order[i-1] = slot;
+        end
+      end
+    end
+  endfunction
+
+  // Zigzag path p over n points (n even): p, p+1, p-1, p+2, p-2 and so on, modulo n. The n paths
+  // hold every ordered pair of points back to back exactly once, and path p + n/2 is path p reversed.
+  function automatic int zigzag_point(int path, int position, int points);
+    int offset;
+    offset = position % 2 == 1 ? (position + 1) / 2 : -(position / 2);
+    return ((path + offset) % points + points) % points;
+  endfunction
+
+  task automatic wait_drained(int limit_cycles);
+    int start;
+    bit drained;
+    start = cycle;
+    forever begin
+      drained = 1'b1;
+      for (int channel = 0; channel < NCHAN; channel++) begin
+        if (order_expected[channel].size() != 0) begin
+          drained = 1'b0;
+        end
+      end
+      if (drained) begin
+        break;
+      end
+      @(tick);
+      if (cycle - start > limit_cycles) begin
+        fail($sformatf("starved channels did not send their waiting requests within %0d cycles", limit_cycles));
+        break;
+      end
+    end
+  endtask
+
+  // Every pair of slots, both ways round, must leave every starved channel oldest first, so that
+  // the age relation of each pair is seen in both directions. Each round holds all slots, each
+  // with one request waiting on every channel, and the channels then send them one credit at a
+  // time. A pair sent back to back in a round has been compared by the pick. The rounds follow the
+  // zigzag paths, which put every ordered pair back to back once. Between rounds every slot is
+  // given a key descriptor with one sector on a key channel, and key requests are released in
+  // the next round's order. Each freed slot is given again at once, so it becomes the youngest.
+  // Slots that share a key channel leave it in allocation order, so they must already be in the
+  // next round's order, which the choice of key channel ensures.
+  task automatic check_age_pairs();
+    int points;
+    int rounds;
+    int point_slot [NSLOTS + 1];
+    int order [$];
+    int target [$];
+    int slot;
+    int left;
+    int missing;
+    int first_channel;
+    int first_from;
+    int first_to;
+    int start;
+
+    start = cycle;
+    watchdog_cycles = cycle + 30000;
+    points = NSLOTS + NSLOTS % 2;
+    rounds = points;
+    for (int channel = 0; channel < NCHAN; channel++) begin
+      if (software_limit[channel] != software_limit[0]) begin
+        fail("age order check: credit limits differ between channels");
+        return;
+      end
+      for (int from = 0; from < NSLOTS; from++) begin
+        for (int to = 0; to < NSLOTS; to++) begin
+          pair_sent[channel][from][to] = 1'b0;
+        end
+      end
+    end
+
+    // every channel at its limit, so that later requests wait
+    wait_idle(2000);
+    wait_credits_home(500);
+    withhold_all(1'b1);
+    for (int i = 0; i < software_limit[0]; i++) begin
+      send(finish_descriptor(random64() << 4, random64(), NCHAN, 1));
+    end
+    wait_idle(1000);
+    for (int channel = 0; channel < NCHAN; channel++) begin
+      wait_quiet(channel, 16, 200);
+      if (xbar_outstanding[channel] != software_limit[channel]) begin
+        fail($sformatf("age order check: channel %0d stopped at %0d outstanding, expected its limit %0d", channel,
+                       xbar_outstanding[channel], software_limit[channel]));
+        return;
+      end
+    end
+
+    // First round in the order of allocation, which names the points of the paths.
+    for (int i = 0; i < NSLOTS; i++) begin
+      send(finish_descriptor(random64() << 4, random64(), NCHAN, 1));
+    end
+    wait_handshakes(500);
+    wait_cycles(200);
+    held_by_age(order);
+    slot = 0;
+    for (int position = 0; position < points; position++) begin
+      if (zigzag_point(0, position, points) < NSLOTS) begin
+        point_slot[zigzag_point(0, position, points)] = order[slot];
+        slot++;
+      end
+    end
+
+    for (int round = 0; round < rounds; round++) begin
+      held_by_age(order);
+      if (round > 0 && order != target) begin
+        fail($sformatf("age order check: round %0d holds its slots in another order than the keys released them", round));
+        return;
+      end
+
+      // all channels send every slot's request, oldest slot first
+      order_recording = 1'b1;
+      for (int channel = 0; channel < NCHAN; channel++) begin
+        order_previous[channel] = -1;
+        foreach (order[i]) begin
+          left = requests_left(order[i], channel);
+          repeat (left) order_expected[channel].push_back(order[i]);
+        end
+        if (order_expected[channel].size() != NSLOTS) begin
+          fail($sformatf("age order check, round %0d: channel %0d has %0d requests waiting, expected one from each of %0d slots",
+                         round, channel, order_expected[channel].size(), NSLOTS));
+        end
+        credit_single[channel] = order_expected[channel].size();
+      end
+
+      // key descriptors for the next order, taken as the slots retire
+      if (round < rounds - 1) begin
+        target.delete();
+        for (int position = 0; position < points; position++) begin
+          if (zigzag_point(round + 1, position, points) < NSLOTS) begin
+            target.push_back(point_slot[zigzag_point(round + 1, position, points)]);
+          end
+        end
+        foreach (target[i]) begin
+          age_rank[target[i]] = i;
+        end
+        for (int channel = 0; channel < NCHAN; channel++) begin
+          key_top[channel] = -1;
+        end
+        for (int i = 0; i < NSLOTS; i++) begin
+          send_recipe(KEYED, 0, 0, 0, '0);
+        end
+      end
+      wait_drained(400);
+      order_recording = 1'b0;
+      if (round == rounds - 1) begin
+        break;
+      end
+      wait_handshakes(400);
+      wait_cycles(40);
+
+      // key requests in the next order, each freed slot given a new descriptor at once
+      foreach (target[i]) begin
+        order_expected[key_channel[target[i]]].push_back(target[i]);
+        credit_single[key_channel[target[i]]] = 1;
+        send(finish_descriptor(random64() << 4, random64(), NCHAN, 1));
+        wait_handshakes(100);
+      end
+      wait_drained(100);
+      wait_cycles(40);
+    end
+    withhold_all(1'b0);
+    wait_idle(2000);
+
+    missing = 0;
+    first_channel = -1;
+    for (int channel = 0; channel < NCHAN; channel++) begin
+      for (int from = 0; from < NSLOTS; from++) begin
+        for (int to = 0; to < NSLOTS; to++) begin
+          if (from != to && !pair_sent[channel][from][to]) begin
+            missing++;
+            if (first_channel < 0) begin
+              first_channel = channel;
+              first_from = from;
+              first_to = to;
+            end
+          end
+        end
+      end
+    end
+    if (missing != 0) begin
+      fail($sformatf("age order check left %0d ordered slot pairs untested, first slot %0d before slot %0d on channel %0d",
+                     missing, first_from, first_to, first_channel));
+    end else begin
+      $display("age order: %0d rounds in %0d cycles, every ordered pair of %0d slots sent back to back on all %0d channels",
+               rounds, cycle - start, NSLOTS, NCHAN);
+    end
   endtask
 
   task automatic test_lane_fill();
