@@ -32,3 +32,25 @@ Detailed routing was started on this database and stopped to free the machine fo
 its first pass stood at 10,182 violations at 30% after ten minutes, with 14.6 GB. At the
 partition's rate it needs several hours, so the top's GDS, its sign-off on a layout and flat timing
 are the next step.
+
+Detailed routing, run to the end of its first pass (commit b9a937d, 12 threads): it stopped with
+DRT-0255 at 70% of the first pass, after 28 minutes with 19.8 GB and 18,127 violations so far. The
+maze router found no path from four pins of descriptor table B (``u_table_b``: ``rdata_out[16]``,
+``wdata_in[23]``, ``wmask_in[30]`` and ``wclk``) to the point where each net leaves the router's
+worker. Table A, the same macro in the same orientation and at the same height, routed. The two
+differ in what stands east of their pin edges:
+
+* a VSS and a VDD M5 strap of the spine's grid stand 0.48 and 0.67 um from table B's pin edge, and
+  1.56 um from table A's;
+* the boundary of the router's workers (every 3.99 um from the die's corner) falls at x = 39.900
+  um, 1.19 um from table B's pin edge and across the tap cells that start its rows; the failing
+  ends lie on that boundary (three on M4 at x = 39.900, one on M5 just beside the macro at a
+  horizontal boundary). Table A's pins stand 0.40 um inside a worker, 3.59 um from the next boundary.
+
+A second run (3e6ba8a) cut the two straps over the macro's height before routing and stopped with
+the same four errors at the same point, so the straps are not the cause; that commit was reverted
+(7705d4f). The router's own replay of the dumped worker (``detailed_route_run_worker``) stopped
+with "input stream error" on every dumped worker, so the worker could not be studied alone. The
+next step is a floorplan in which table B's pin edge does not stand just inside a worker boundary
+(the macro moved by a fraction of a worker), checked at the first pass's 70% point before the run
+goes on.

@@ -154,12 +154,27 @@ foreach inst $part_insts {
 # out of each hold buffer strip, while repair may still use it.
 set table_west_strip 12.0
 set table_gap 10.0
+# Each table after the first stands a whole number of the detailed router's
+# workers (7 global routing tiles of 0.57 um, counted from the die's corner)
+# east of the first, so that every pin edge stands alike in the worker grid.
+# With a plain 10 um gap, table B's pin edge stood 1.19 um inside a worker's
+# east boundary, and the first detailed route stopped there (DRT-0255, no
+# path from four of its pins to the worker's edge), where table A, 0.40 um
+# past a boundary, routed.
+set router_worker [expr {7 * 0.57}]
 set table_x $table_west_strip
+set first_table_x {}
 foreach inst $table_insts {
     set master [$inst getMaster]
     set width [expr {double([$master getWidth]) / $dbu}]
     set height [expr {double([$master getHeight]) / $dbu}]
     set x [snap $table_x $site_width]
+    if {$first_table_x eq {}} {
+        set first_table_x $x
+    } else {
+        set workers [expr {int(ceil(($x - $first_table_x) / $router_worker - 1e-6))}]
+        set x [snap [expr {$first_table_x + $workers * $router_worker}] $site_width]
+    }
     set y [snap [expr {($corridor_south + $corridor_north - $height) / 2}] $row_height]
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation MY -exact
     $inst setPlacementStatus FIRM
