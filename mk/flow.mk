@@ -22,6 +22,8 @@ PART_INPUTS_6_cts := $(PART)/5_place.hash $(PART_COMMON) $(PART_SDC) flow/lib/ct
 	flow/cri_part/clock.tcl
 PART_INPUTS_7_groute := $(PART)/6_cts.hash $(PART_COMMON) $(PART_SDC) flow/lib/groute.tcl
 PART_INPUTS_8_droute := $(PART)/7_groute.hash $(PART_COMMON) flow/lib/droute.tcl
+PART_INPUTS_8_eco := $(PART)/8_droute.hash $(PART_COMMON) $(PART_SDC) flow/lib/extract.tcl \
+	flow/lib/eco.tcl
 PART_INPUTS_9_final := $(PART)/8_droute.hash $(PART_COMMON) $(PART_SDC) flow/lib/final.tcl scripts/gds.sh
 PART_INPUTS_views := $(PART)/9_final.hash $(PART_COMMON) $(PART_SDC) flow/lib/views.tcl
 PART_INPUTS_views_early := $(PART)/7_groute.hash $(PART_COMMON) $(PART_SDC) flow/lib/views.tcl
@@ -33,6 +35,7 @@ $(PART)/5_place.hash: $(PART)/4_gplace.hash
 $(PART)/6_cts.hash: $(PART)/5_place.hash
 $(PART)/7_groute.hash: $(PART)/6_cts.hash
 $(PART)/8_droute.hash: $(PART)/7_groute.hash
+$(PART)/8_eco.hash: $(PART)/8_droute.hash
 $(PART)/9_final.hash: $(PART)/8_droute.hash
 $(PART)/views.hash: $(PART)/9_final.hash
 $(PART)/views_early.hash: $(PART)/7_groute.hash
@@ -73,6 +76,14 @@ $(PART)/7_groute.odb: $(PART)/7_groute.hash $(PART)/6_cts.odb
 $(PART)/8_droute.odb: $(PART)/8_droute.hash $(PART)/7_groute.odb
 	$(call part_stage,8_droute,$(OPENROAD) flow/lib/droute.tcl)
 
+# Slew, load and hold repair on the extracted routed block, then a new
+# detailed route. Its first run routed clean but missed hold and slew by more
+# than the routed block it started from (runs/part_eco.rst), so the final
+# stage still reads the detailed routing stage.
+$(PART)/8_eco.odb: $(PART)/8_eco.hash $(PART)/8_droute.odb
+	$(call part_stage,8_extract,STAGE=8_droute $(OPENROAD) flow/lib/extract.tcl)
+	$(call part_stage,8_eco,$(OPENROAD) flow/lib/eco.tcl)
+
 $(PART)/9_final.gds: $(PART)/9_final.hash $(PART)/8_droute.odb
 	$(call part_stage,9_final,$(OPENROAD) flow/lib/final.tcl)
 	$(call part_stage,9_gds,scripts/gds.sh $(PART) cri_part)
@@ -92,7 +103,7 @@ $(PART)/views_early/cri_part.lef: $(PART)/views_early.hash $(PART)/7_groute.odb
 	$(call part_stage,views_early_typical,STAGE=7_groute CORNER=typical $(OPENROAD) flow/lib/views.tcl)
 
 .PHONY: cri_part-views-early cri_part-synth cri_part-floorplan cri_part-pdn cri_part-gplace cri_part-place cri_part-views \
-	cri_part-cts cri_part-groute cri_part-droute cri_part-final
+	cri_part-cts cri_part-groute cri_part-droute cri_part-eco cri_part-final
 cri_part-synth: $(PART)/1_synth.v
 cri_part-floorplan: $(PART)/2_floorplan.odb
 cri_part-pdn: $(PART)/3_pdn.odb
@@ -103,6 +114,7 @@ cri_part-views-early: $(PART)/views_early/cri_part.lef
 cri_part-cts: $(PART)/6_cts.odb
 cri_part-groute: $(PART)/7_groute.odb
 cri_part-droute: $(PART)/8_droute.odb
+cri_part-eco: $(PART)/8_eco.odb
 cri_part-final: $(PART)/9_final.gds
 
 # port budgets
