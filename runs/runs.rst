@@ -118,3 +118,30 @@ before the top level. A dash is a figure that the stage does not produce.
      - 0
      - -
      - die 222.48 x 201.42 um, 5,948 + 291 hold buffers
+   * - cri_top, first detailed routing (Top: first pass to global routing)
+     - b9a937d
+     - 8_droute, stopped at 70% of the first pass (DRT-0255)
+     - -
+     - -
+     - -
+     - -
+     - 18,127 so far
+     - four pins of descriptor table B without a path
+   * - cri_top, M5 straps cut beside table B (Top: first pass to global routing)
+     - 3e6ba8a
+     - 8_droute, stopped at the same point (DRT-0255)
+     - -
+     - -
+     - -
+     - -
+     - 18,126 so far
+     - same four pins; reverted in 7705d4f
+   * - cri_part, ECO with a new route (Partition: ECO on the routed block)
+     - bc05d4d
+     - 8_eco, then 9_final
+     - +60.3
+     - 0
+     - -21.4
+     - 0
+     - 0
+     - 16,064 cells, 532 hold and 105 repair buffers; not in the path to the GDS

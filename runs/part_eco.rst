@@ -1,0 +1,86 @@
+Partition: ECO on the routed block
+==================================
+
+The partition's first routed pass missed hold at the fast corner (-11.7 ps at sign-off, -16.1 ps in
+the flow, 143 endpoints on the port registers) and slew at the slow corner (126 pins over 0.32 ns).
+This record covers the ECO stage written to repair both on the routed database (``make
+cri_part-eco``, flow/lib/eco.tcl after flow/lib/extract.tcl), how it came to its present form, and
+its first full run, on the flow of bc05d4d (12 threads). That run routed clean but
+came out worse than the block it started from, so the final stage still reads the detailed routing
+stage (8_droute) and the ECO is not in the path to the GDS. Figures are the flow's own unless
+sign-off is named.
+
+The stage
+---------
+
+1. extract.tcl, in a session of its own: the routed database (8_droute) is extracted into a SPEF,
+   and the session ends without saving.
+2. eco.tcl: the routed database with that SPEF at both corners; fillers removed; repair_design with
+   a 20% margin on slew and load; hold repair with the flow's 10 ps margin; every old cell locked
+   around the legaliser, so that only new and resized cells move.
+3. The wires of every signal net are removed, and pin access, global routing with the global
+   routing stage's layer shares, and detailed routing redo the routing from scratch. Fillers,
+   antenna check, and the stage stops on any router violation, as the detailed routing stage does.
+
+Repair, on the extracted wires (identical in every attempt below):
+
+=====================================  ===========  ===========  ==============
+state                                  setup WNS    hold WNS     slew misses
+=====================================  ===========  ===========  ==============
+routed (8_droute), extracted           +106.9 ps    -16.1 ps     126
+after repair_design and hold repair    +108.4 ps    +10.0 ps     17
+=====================================  ===========  ===========  ==============
+
+repair_design resized 11 cells and added 105 buffers on 123 nets; hold repair added 532 buffers on
+265 endpoints, most on the ``wr_data`` port registers, whose clock leaves are up to 60 ps after the
+reference register. 648 cells are new or resized; legalising moved them by 0.1 um on average and
+9.8 um at most.
+
+How it got here
+---------------
+
+* The two attempts of the first routed pass (runs/part_first_route.rst) extracted the wires in the
+  session that then routed, and met about 300,000 router violations at 30% of the first pass.
+  Extraction rewrites the wires it reads and drops the router's patches (the final stage already
+  saves its database before extracting for that reason). A third attempt that kept guides on the
+  changed nets only, still with extraction in the session, met 320,604 at the same point.
+* With the SPEF from a session of its own, the same ECO that routed only the changed nets (guides on
+  the 1,311 nets without wires, every other wire kept) ran clean to 30% of its first pass (2,718
+  violations), ended the first pass at 8,679 and then stalled: 1,281, 1,032, 852 and about 830
+  after five passes, with M1 and M2 spacing at the new cells' pins the largest share. The router
+  does not move wires of nets that have no guides, so a new cell's pin beside an old wire stays in
+  violation. That run (12 threads) was stopped after 50 minutes.
+* The stage now removes every signal wire and routes the block again from new global routes, which
+  the first routed pass showed to converge.
+
+The first full run
+------------------
+
+Detailed routing of the whole block (16,064 cells with the ECO's) after new global routes: no
+overflow (M2 54%, M3 54%, M4 45%), router violations 7,031, 1,891, 1,747, 36, 16, 11, 11 and 0
+after eight passes, no antenna violation, 183,166 um of wire (176,281 um before), 71 minutes for
+the detailed route and 76 for the stage. The routed block with its own extraction (9_final built
+from it, then reverted in the flow):
+
+=====================================  ===========  ===========  ==============
+state                                  setup WNS    hold WNS     slew misses
+=====================================  ===========  ===========  ==============
+routed (8_droute), first pass          +106.9 ps    -16.1 ps     126 (0.38 ns)
+after the ECO and its new routing      +60.3 ps     -21.4 ps     173 (0.59 ns)
+=====================================  ===========  ===========  ==============
+
+Sign-off on that layout (full run, with the flow's 9_final built from the ECO): SIGNOFF OPEN, 25
+checks passed, slack and electrical open under their pending rows. Hold -21.4 ps at FF (the worst
+path a scan shift from one age-matrix register to the next, across the gated tree); setup +60.3 ps;
+173 pins over the 0.32 ns slew limit at SS, worst 0.587 ns; drc, lvs, routing and ir passed; power
+24.4 mW; mutants 30 of 30 and 20 of 20 caught with the new bench. Its figures were not recorded in
+runs/signoff.csv, which keeps those of the layout that the flow signs off.
+
+Both misses grew because the repair was judged on the old wires and every wire was then drawn
+again. The worst hold path now has a clock leaf buffer of the age matrix's gated tree at 67 ps
+(``clkbuf_leaf_29_u_age.matrix_clk``), against 18 to 23 ps for its neighbours, so the tree's own
+wires came out longer on the new route; the slew misses sit on the same kind of nets as before
+(placement buffers driving 9 to 17 loads) with longer wires. The next round keeps the clock nets'
+wires through the new route and repairs on the new wires in a second pass that routes only its
+own changes, or repairs hold and slew at global routing with the margins that these runs measured
+(the flow read hold 5 ps worse than sign-off on the first pass, and slew up to 19% under it).

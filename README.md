@@ -11,10 +11,12 @@ doc/interface.rst.
 ![cri_part routed: every row filled, the four queue macros and the M5 and M6 straps](runs/cri_part_route.png)
 
 The design is not signed off. The partition is routed to GDS and its full sign-off reads SIGNOFF
-OPEN: 26 checks pass, and hold and slew stand in signoff/pending. The top is placed, has its clock
-tree and is globally routed with no overflow; its sign-off reads SIGNOFF OPEN with every check that
-needs a routed top pending, and its detailed routing, GDS and the flat timing are open (see
-Status). The figures below come from the commits named in each row; runs/runs.rst lists every run.
+OPEN: 26 checks pass, and hold and slew stand in signoff/pending; an ECO stage that repairs them
+routed clean but came out worse, and is not in the path to the GDS (runs/part_eco.rst). The top is placed, has its clock tree and is globally
+routed with no overflow, but its detailed routing stops in the first pass at four pins of one
+descriptor table macro (DRT-0255); its sign-off reads SIGNOFF OPEN with every check that needs a
+routed top pending, and its GDS and the flat timing are open (see Status). The RTL is frozen at
+d3a516c. The figures below come from the commits named in each row; runs/runs.rst lists every run.
 
 ## Targets and results
 
@@ -26,7 +28,7 @@ Status). The figures below come from the commits named in each row; runs/runs.rs
 | credit to request | at most 6 cycles | 4 | sign-off bench, b5110c9 |
 | lane fill, 2- and 3-sector rows at stride 17 | at least 3.96 a cycle | 3.986 | sign-off bench, b5110c9 |
 | coverage, lines and branches | 90% each | top 100% and 98.3%, partition 100% and 100% | doc/verification.rst, 3cc9d73 with the bench change of aa718f2 |
-| mutants caught | 85% of 30, 70% of 20 in control | passed (survivors listed in runs/part_first_route.rst) | partition sign-off, b5110c9 |
+| mutants caught | 85% of 30, 70% of 20 in control | partition 30 of 30 and 20 of 20; top 29 of 30 and 20 of 20 | sign-off's mutation check, 74a1d77 |
 | core clock, partition | 1.25 ns at SS with OCV | setup +106.9 ps routed; hold -11.7 ps at FF (open) | runs/part_first_route.rst, b5110c9 |
 | core clock, top | as above | -6.7 ps at global routing (open) | runs/top_first_route.rst, 15da23e |
 | partition utilisation with macros | 52% | 54.8% routed (51.1% placed) | runs/part_first_route.rst, b5110c9 |
@@ -47,37 +49,38 @@ one that 52% utilisation with macros gave its first synthesis.
 ## Status
 
 Closed: specification and interface; reference model and its tests; Murphi models of the slot life
-cycle and the pick pipeline; full RTL at NSLOTS = 32 with all 18 macros; the self-checking bench
-(twelve runs, all passing, mutants and coverage in CI); the partition from RTL to GDS (four scan
-chains of 509 flops, the queue macros' clocks on the register tree, M2 to M6, filler in every row,
-views per corner in sessions of their own); the partition's sign-off, every check but two passing;
-the top to global routing with no overflow; the project's own checks, each seen to fail on a bad
-input: the four-state reset check in Icarus, the scan shift simulation through the partition's four
-chains and the top's 20 chains, the SLVT share, the floorplan checks of both levels, and the
-targets that sign-off does not judge (scripts/check_targets.py). CI (.ci/run) runs the bench,
-coverage and mutants through sign-off, the partition through global placement with its early
-sign-off, the top's early sign-off, the scan flush, the reset check, the targets and SLVT checks
-and their bad-input tests. Its last whole run in a clean clone was at da9c71c (8 passed, about 20
-minutes); the steps added since were run one by one here.
+cycle and the pick pipeline; full RTL at NSLOTS = 32 with all 18 macros, frozen at d3a516c (the RTL
+that every layout here is built from); the self-checking bench (twelve runs, all passing, mutants
+and coverage in CI; the partition's mutants are all caught since 74a1d77); the partition from RTL
+to GDS (four scan chains of 509 flops, the queue macros' clocks on the register tree, M2 to M6,
+filler in every row, views per corner in sessions of their own); the partition's sign-off, every
+check but two passing; the top to global routing with no overflow; the project's own checks, each
+seen to fail on a bad input: the four-state reset check in Icarus, the scan shift simulation
+through the partition's four chains and the top's 20 chains, the SLVT share, the floorplan checks
+of both levels, and the targets that sign-off does not judge (scripts/check_targets.py). CI
+(.ci/run) runs the bench, coverage and mutants through sign-off, the partition through global
+placement with its early sign-off, the top's early sign-off, the scan flush, the reset check, the
+targets and SLVT checks and their bad-input tests. It passed in 1,789 s on b9a937d; the bench
+change of 74a1d77 was run here with ``make sim`` and sign-off's mutation check.
 
 Open, in the order of the next work:
 
+- The top's detailed routing stops at 70% of its first pass with DRT-0255 on four pins of
+  descriptor table B (runs/top_first_route.rst). Cutting the M5 straps beside the pins did not
+  help; the floorplan of 84fdc90 moves table B so that its pin edge stands in the router's worker
+  grid as table A's does, and that layout has not yet been routed. Then the top's GDS, its
+  sign-off on a layout (signoff/pending lists every check that cannot run without it), and the
+  flat timing of the four instances with the budget table's flat slacks (``make flat-timing`` is
+  written and tested on placed netlists).
 - Partition hold (-11.7 ps at FF, 143 endpoints) and slew (126 pins at SS, worst 0.38 ns against
-  0.32 ns), both in signoff/pending. The repair needs an ECO on the routed database; two attempts
-  with the usual incremental recipe met about 300,000 router violations in their first pass and
-  were stopped (runs/part_first_route.rst).
+  0.32 ns), both in signoff/pending. The ECO stage (``make cri_part-eco``) repairs them on the
+  extracted routed block and routes it again without a violation, but the new wires left hold at
+  -21.4 ps and 173 slew misses in the flow's own reading, so the final stage still reads the
+  first routing (runs/part_eco.rst).
 - Partition utilisation after routing is 54.8% against the 52% target.
-- The top's detailed routing (its first pass ran at the partition's slow rate, with 14.6 GB), its
-  GDS, its sign-off on a layout (signoff/pending lists every check that cannot run without it),
-  and the flat timing of the four instances with the budget table's flat slacks
-  (``make flat-timing`` is written and tested on placed netlists).
 - The top's setup (-6.7 ps at global routing in the sector generator), and its 6,239 hold buffers.
 - ``make signoff`` is written and has not yet run from a clean checkout, since the top's routing
   alone takes longer than one session allowed.
-- Mutant survivors 27 and 29 (an age-matrix ``older`` bit stuck at 1) need a sharper bench check.
-- RTL freeze is not declared: the top's timing after routing may still call for RTL changes.
-
-## Use
 
 ## Use
 
@@ -86,6 +89,7 @@ Open, in the order of the next work:
 | `make sim` | every bench run in Verilator (`make sim-workload` for one) |
 | `make model` | the Murphi models (needs Debian's rumur; outside CI) |
 | `make cri_part-final` | the partition from RTL to its routed database and GDS in build/cri_part |
+| `make cri_part-eco` | hold, slew and load repair on the routed partition and a new route (not in the path to the GDS) |
 | `make cri_part-views` | the routed partition's LEF and Liberty, one session a corner |
 | `make cri_part-ci` | the partition through global placement, its floorplan check and early sign-off |
 | `make cri_top-groute` | the top from RTL to global routing in build/cri_top, on the partition's early views |
