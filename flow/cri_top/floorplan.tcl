@@ -175,7 +175,16 @@ foreach inst $table_insts {
         set workers [expr {int(ceil(($x - $first_table_x) / $router_worker - 1e-6))}]
         set x [snap [expr {$first_table_x + $workers * $router_worker}] $site_width]
     }
+    # The y sits on a row boundary that is also a multiple of the M4 pitch
+    # (0.048 um), as the partition's queue macros do, so that the pins on the
+    # macro's east edge land on M4 tracks. On the row grid alone both tables
+    # stood 18 nm off the tracks, every one of their pins needed an access
+    # point off the track (DRT-0418), and the first detailed route stopped
+    # at four of table B's pins (DRT-0255).
     set y [snap [expr {($corridor_south + $corridor_north - $height) / 2}] $row_height]
+    while {abs($y / 0.048 - round($y / 0.048)) > 1e-6} {
+        set y [expr {$y - $row_height}]
+    }
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation MY -exact
     $inst setPlacementStatus FIRM
     puts [format "%s at (%.3f, %.3f) MY, hold buffer room %.2f um" [$inst getName] $x $y $room($inst)]
