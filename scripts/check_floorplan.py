@@ -151,6 +151,47 @@ def pin_edge(inst, dbu):
     return min(distances, key=distances.get), box
 
 
+def check_macro_tracks(check, block, inst):
+    """Every signal pin of a macro lies on a routing track of its layer: the
+    centre's y on a horizontal layer's tracks, its x on a vertical one's.
+    Pins off the tracks need off-track access points, and the top's first
+    detailed route stopped at such pins."""
+    grids = {}
+    off = {}
+    total = 0
+    for iterm in inst.getITerms():
+        if iterm.getSigType() != "SIGNAL":
+            continue
+        mpins = iterm.getMTerm().getMPins()
+        boxes = [box for mpin in mpins for box in mpin.getGeometry()
+                 if box.getTechLayer() is not None and box.getTechLayer().getType() == "ROUTING"]
+        if not boxes:
+            check.expect(False, f"{inst.getName()}/{iterm.getMTerm().getName()} has no pin shape on a routing layer")
+            continue
+        layer = boxes[0].getTechLayer()
+        name = layer.getName()
+        if name not in grids:
+            grid = block.findTrackGrid(layer)
+            if grid is None:
+                grids[name] = None
+            elif layer.getDirection() == "HORIZONTAL":
+                grids[name] = ("y", set(grid.getGridY()))
+            else:
+                grids[name] = ("x", set(grid.getGridX()))
+        if grids[name] is None:
+            check.expect(False, f"{inst.getName()} has pins on {name}, which has no tracks")
+            continue
+        axis, tracks = grids[name]
+        box = iterm.getBBox()
+        centre = (box.yMin() + box.yMax()) // 2 if axis == "y" else (box.xMin() + box.xMax()) // 2
+        total += 1
+        if centre not in tracks:
+            off[name] = off.get(name, 0) + 1
+    for name, count in off.items():
+        check.expect(False, f"{inst.getName()}: {count} of {total} signal pins are off the {name} tracks")
+    return total
+
+
 def check_macros(check, block, dbu, target, settings):
     core = box_um(block.getCoreArea(), dbu)
     halo = target["halo_um"]
@@ -174,6 +215,8 @@ def check_macros(check, block, dbu, target, settings):
             slice_centre = core[0] + (slice_index + 0.5) * slice_width
             facing = "west" if slice_centre < centre else "east"
             check.expect(edge == facing, f"{name} has its pins on the {edge} edge, away from its slice's logic")
+
+        check_macro_tracks(check, block, inst)
 
         # No row may enter the keep-out, and once cells are legalised none may
         # lie in it. Global placement still lets cells overlap it.

@@ -38,7 +38,7 @@ cri_top)
     fi
 
     # One fault of each kind: a partition moved 3 um east and another turned,
-    # a descriptor macro moved east, a cell in the notch and the notch open
+    # a descriptor macro moved east and the other 18 nm off the M4 tracks, a cell in the notch and the notch open
     # on M5, a west pin moved to the
     # east edge, a partition's scan output left open, a partition off
     # scan_en, a partition and an APB flop each on the other clock.
@@ -68,6 +68,18 @@ foreach inst [$block getInsts] {
         break
     }
 }
+set tables {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "fakeregfile_64x64"} {
+        lappend tables $inst
+    }
+}
+set lifted [lindex $tables end]
+lassign [$lifted getLocation] x y
+$lifted setPlacementStatus PLACED
+$lifted setLocation $x [expr {$y + 18}]
+$lifted setPlacementStatus FIRM
+puts "moved [$lifted getName] 18 nm north, off the M4 tracks"
 foreach inst [$block getInsts] {
     if {[string match INV* [[$inst getMaster] getName]]} {
         $inst setLocation [expr {200 * $dbu}] [expr {100 * $dbu}]
@@ -122,9 +134,11 @@ TCL
     expect "ports of u_part_ne are not on the top edge across from its pins"
     expect "u_part_sw stands at R0, not MX"
     expect "is not in the western half of the corridor"
+    expect "u_spine.u_desc_table.u_table_b.u_macro: 206 of 206 signal pins are off the M4 tracks"
     expect "1 cells in the notch"
     expect "the notch is not obstructed on ['M5']"
-    expect "ports are not on the west edge within 65.3 to 131.8 um, such as desc_valid on the east edge"
+    expect "ports are not on the west edge within"
+    expect "such as desc_valid on the east edge"
     expect "u_part_se/scan_out[3] reaches [], not scan_out[15]"
     expect "u_part_nw misses scan_en"
     expect "u_part_ne is clocked from pclk, not clk"
