@@ -85,7 +85,7 @@ $(PART)/8_eco.odb: $(PART)/8_eco.hash $(PART)/8_droute.odb
 	$(call part_stage,8_eco,$(OPENROAD) flow/lib/eco.tcl)
 
 $(PART)/9_final.gds: $(PART)/9_final.hash $(PART)/8_droute.odb
-	$(call part_stage,9_final,$(OPENROAD) flow/lib/final.tcl)
+	$(call part_stage,9_final,FROM=8_droute $(OPENROAD) flow/lib/final.tcl)
 	$(call part_stage,9_gds,scripts/gds.sh $(PART) cri_part)
 
 # One session a corner, so that each view keeps its own corner's delays.

@@ -73,7 +73,7 @@ $(TOP)/8_droute.odb: $(TOP)/8_droute.hash $(TOP)/7_groute.odb
 
 # The partitions' own layout goes into the top's GDS.
 $(TOP)/9_final.gds: $(TOP)/9_final.hash $(TOP)/8_droute.odb
-	$(call top_stage,9_final,$(OPENROAD) flow/lib/final.tcl)
+	$(call top_stage,9_final,FROM=8_droute $(OPENROAD) flow/lib/final.tcl)
 	$(call top_stage,9_gds,scripts/gds.sh $(TOP) cri_top $(PART)/9_final.gds)
 
 .PHONY: cri_top-synth cri_top-floorplan cri_top-pdn cri_top-gplace cri_top-place cri_top-cts \

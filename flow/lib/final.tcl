@@ -1,6 +1,7 @@
 # Final stage: the routed database and DEF, extraction and the routed timing
+# The routed stage that it reads is FROM (8_droute, or a level's ECO stage).
 source flow/lib/openroad.tcl
-load_stage 8_droute
+load_stage $::env(FROM)
 set block [ord::get_db_block]
 
 # Extraction drops the router's patches, so the database and the DEF are
