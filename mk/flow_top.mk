@@ -20,7 +20,7 @@ TOP_INPUTS_4_gplace := $(TOP)/3_pdn.hash $(TOP_COMMON) $(TOP_SDC) flow/lib/gplac
 	flow/lib/scan_stitch.tcl
 TOP_INPUTS_5_place := $(TOP)/4_gplace.hash $(TOP_COMMON) $(TOP_SDC) flow/lib/place.tcl
 TOP_INPUTS_6_cts := $(TOP)/5_place.hash $(TOP_COMMON) $(TOP_SDC) flow/lib/cts.tcl flow/cri_top/clock.tcl
-TOP_INPUTS_7_groute := $(TOP)/6_cts.hash $(TOP_COMMON) $(TOP_SDC) flow/lib/groute.tcl
+TOP_INPUTS_7_groute := $(TOP)/6_cts.hash $(TOP_COMMON) $(TOP_SDC) flow/lib/groute.tcl flow/cri_top/groute.tcl
 TOP_INPUTS_8_droute := $(TOP)/7_groute.hash $(TOP_COMMON) flow/lib/droute.tcl
 TOP_INPUTS_9_final := $(TOP)/8_droute.hash $(TOP_COMMON) $(TOP_SDC) flow/lib/final.tcl scripts/gds.sh \
 	$(PART)/9_final.gds
@@ -66,7 +66,7 @@ $(TOP)/6_cts.odb: $(TOP)/6_cts.hash $(TOP)/5_place.odb
 	$(call top_stage,6_cts,$(OPENROAD) flow/lib/cts.tcl)
 
 $(TOP)/7_groute.odb: $(TOP)/7_groute.hash $(TOP)/6_cts.odb
-	$(call top_stage,7_groute,$(OPENROAD) flow/lib/groute.tcl)
+	$(call top_stage,7_groute,$(OPENROAD) flow/cri_top/groute.tcl)
 
 $(TOP)/8_droute.odb: $(TOP)/8_droute.hash $(TOP)/7_groute.odb
 	$(call top_stage,8_droute,$(OPENROAD) flow/lib/droute.tcl)
