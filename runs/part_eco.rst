@@ -84,3 +84,56 @@ wires came out longer on the new route; the slew misses sit on the same kind of 
 wires through the new route and repairs on the new wires in a second pass that routes only its
 own changes, or repairs hold and slew at global routing with the margins that these runs measured
 (the flow read hold 5 ps worse than sign-off on the first pass, and slew up to 19% under it).
+
+Second run: the clock nets' wires kept
+--------------------------------------
+
+The stage as changed after the first run (flow/lib/eco.tcl, 4 threads beside the top's runs): slew
+and load repaired with a 30% margin and hold with 15 ps (the flow's 10 ps and 5 ps for the new data
+wires and for flat timing); every clock net whose cells did not change keeps its wires and loses its
+guide, so that the detailed router leaves it as it is; every other signal wire is removed and
+routed again from new global routes.
+
+A first attempt of this form used incremental global routing (``global_route -start_incremental``
+before the repair and ``-end_incremental`` after it). In a new session on the routed database,
+``-end_incremental`` removed the wires of all 15,981 nets, clock nets included (counted before and
+after each step in a scratch session), so the stage stopped with its own check that at least one
+clock net is kept. A full ``global_route`` leaves existing wires in place (722 of 722 clock nets
+still wired after it in the same scratch session), and the stage now uses it.
+
+Repair, on the extracted wires of 8_droute:
+
+=====================================  ===========  ===========  ==============
+state                                  setup WNS    hold WNS     slew misses
+=====================================  ===========  ===========  ==============
+routed (8_droute), extracted           +106.9 ps    -16.1 ps     126
+after repair_design and hold repair    +116.0 ps    +15.0 ps     0
+=====================================  ===========  ===========  ==============
+
+repair_design found 219 slew violations with its margin, resized 39 cells and added 199 buffers on
+200 nets; hold repair added 1,067 buffers (697 endpoints under the margin). 1,305 cells are new or
+resized; legalising moved them 0.2 um on average and 10.7 um at most. 706 clock nets kept their
+wires (16 had a new or resized cell and were routed again), the wires of 15,275 nets were removed.
+Global routing: no overflow (M2 54.3%, M3 54.8%, M4 46.3%).
+
+Detailed routing did not converge:
+
+=====  ==========  =======
+pass   violations  time
+=====  ==========  =======
+0      9,443       41 min
+1      1,782       62 min
+2      1,351       61 min
+3      837         28 min
+4      753         30 min
+5      726 at 80%  (stopped)
+=====  ==========  =======
+
+The first run, with every wire drawn again, had 36 left after its fourth pass. Kept wires here
+behave as the kept wires of the earlier attempt that routed only the changed nets (about 830 after
+five passes): the router does not move a wire whose net has no guide, so violations against them
+stay. The run was stopped at 3 h 48 min; nothing of it is in the build, the final stage still reads
+8_droute, and the partition's figures remain those of the first routed pass. The approach that
+remains is the one that keeps the routes' shape without keeping the wires: remove every wire, keep
+the stored guides of the nets whose pins did not change (the routed database holds a guide for
+every net) and give new guides only to the changed nets.
