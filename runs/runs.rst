@@ -145,3 +145,39 @@ before the top level. A dash is a figure that the stage does not produce.
      - 0
      - 0
      - 16,064 cells, 532 hold and 105 repair buffers; not in the path to the GDS
+   * - cri_top, tables on the track grid (Top: first pass to global routing)
+     - 90eaa3d
+     - 6_cts
+     - -17.8
+     - -55.0
+     - +1.4
+     - -
+     - -
+     - 5,659 hold buffers
+   * - cri_top, hold repair at global routing (Top: first pass to global routing)
+     - 84eb06d, 33a0738
+     - 7_groute, stopped in hold repair
+     - +0.7
+     - 0
+     - -26.9
+     - 0
+     - -
+     - repair ran on with TNS fixed at -321 ps; bounds did not stop it
+   * - cri_top, no hold repair at global routing (Top: first pass to global routing)
+     - 923bf40
+     - 7_groute; 8_droute past its first pass
+     - +0.4
+     - 0
+     - -49.6
+     - 0
+     - 35,619 after pass 0
+     - no DRT-0418 or DRT-0255; later passes still running
+   * - cri_part, ECO keeping the clock wires (Partition: ECO on the routed block)
+     - 498a825
+     - 8_eco, stopped in detailed routing
+     - +116.0
+     - 0
+     - +15.0
+     - 0
+     - 726 in pass 5
+     - on the extracted old wires; did not converge, not in the build

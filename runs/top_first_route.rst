@@ -54,3 +54,53 @@ with "input stream error" on every dumped worker, so the worker could not be stu
 next step is a floorplan in which table B's pin edge does not stand just inside a worker boundary
 (the macro moved by a fraction of a worker), checked at the first pass's 70% point before the run
 goes on.
+
+Descriptor tables on the track grid
+-----------------------------------
+
+Both detailed routes above printed DRT-0418 ("has no pins on routing grid") for all 416 signal and
+clock pins of the two descriptor tables, at the router's pin access. The tables stood on the row
+grid alone (y = 86.670 um), which put their M4 pins 18 nm off the M4 tracks (0.048 um pitch), so
+every pin needed an access point off the track. The partition's queue macros, placed on a row
+boundary that is also a multiple of the M4 pitch, print no such warning. 90eaa3d places both
+tables that way (y = 86.400 um, one row lower): 208 of their 210 pins on the tracks, the other two
+the supply pins. The floorplan check now requires every macro signal pin on a track of its layer
+(d8b1a9d), and reports 206 of 206 off the M4 tracks for both tables on the first floorplan's clock
+tree database.
+
+The top was started again from its floorplan on that commit (12 threads):
+
+=============  ===========================================================  =======
+stage          result                                                       time
+=============  ===========================================================  =======
+2_floorplan    tables at y = 86.400 um                                      30 s
+3_pdn                                                                       76 s
+4_gplace       timing-driven                                                499 s
+5_place        floorplan check passes (channels <= 9.936 um)                257 s
+6_cts          setup -17.8 ps (TNS -55.0 ps), hold +1.4 ps, 5,659 hold      988 s
+               buffers
+7_groute       no overflow (M2 58.5%, M3 48.8%, M4 53.9%, M7 10.9%),        see below
+               663,419 um; repair_design 232 buffers on 136 nets; setup
+               repair from -154.3 ps (446 endpoints) to +0.7 ps
+=============  ===========================================================  =======
+
+The worst setup path after the tree ran from ``desc_valid`` (500 ps budget) through 14 levels of
+the intake's slot choice to ``desc_slot[0]``, against a launch clock 46 ps later than the capture
+clock.
+
+Hold repair against the global routes then met 852 endpoints (worst -49.6 ps, TNS -3,596 ps). By
+its 280th iteration the TNS stood at -321 ps with the worst endpoint at -26.9 ps, the spine's
+``credit_error[0]`` register fed from a partition's ``credit_error[0]`` output through one AND
+gate, with over 800 ps of setup slack at placement; from there it ran on for over 20 minutes, adding
+about a buffer an iteration with neither figure changing. The run was stopped. Bounding the repair
+by ``-max_iterations 300`` (84eb06d) and then by ``-max_passes 2`` (33a0738) did not stop it: both
+runs repeated the first one figure for figure past iteration 460 and were stopped. The top's stage
+now skips hold repair against the global routes (923bf40); the clock tree stage has repaired hold on
+placement's estimates, and what the routed wires leave is read at the final stage. Why the repair
+cannot mend the ``credit_error`` endpoints was not found.
+
+Global routing without the hold repair (923bf40): setup +0.4 ps, TNS 0, hold -49.6 ps on the global
+routes. Detailed routing on that database printed no DRT-0418 and ran its first pass through without
+DRT-0255: 35,619 violations after it, 40 minutes, 21.2 GB at its peak (12 threads). The later passes
+were running when this record was written; the top's GDS, its sign-off on a layout and the flat
+timing wait for them.

@@ -11,12 +11,14 @@ doc/interface.rst.
 ![cri_part routed: every row filled, the four queue macros and the M5 and M6 straps](runs/cri_part_route.png)
 
 The design is not signed off. The partition is routed to GDS and its full sign-off reads SIGNOFF
-OPEN: 26 checks pass, and hold and slew stand in signoff/pending; an ECO stage that repairs them
-routed clean but came out worse, and is not in the path to the GDS (runs/part_eco.rst). The top is placed, has its clock tree and is globally
-routed with no overflow, but its detailed routing stops in the first pass at four pins of one
-descriptor table macro (DRT-0255); its sign-off reads SIGNOFF OPEN with every check that needs a
-routed top pending, and its GDS and the flat timing are open (see Status). The RTL is frozen at
-d3a516c. The figures below come from the commits named in each row; runs/runs.rst lists every run.
+OPEN: 26 checks pass, and hold and slew stand in signoff/pending; two runs of an ECO stage that
+repairs them either routed clean but came out worse or did not converge, and neither is in the path
+to the GDS (runs/part_eco.rst). The top's descriptor tables now stand on the M4 track grid (their
+pins had been 18 nm off it, which is where its first detailed routes stopped); on that floorplan the
+top is globally routed with no overflow and its detailed routing passed its first pass without the
+earlier error, but had not finished at 923bf40, so the top's GDS, its sign-off on a layout and the
+flat timing are open (see Status). The RTL is frozen at d3a516c. The figures below come from the
+commits named in each row; runs/runs.rst lists every run.
 
 ## Targets and results
 
@@ -30,14 +32,14 @@ d3a516c. The figures below come from the commits named in each row; runs/runs.rs
 | coverage, lines and branches | 90% each | top 100% and 98.3%, partition 100% and 100% | doc/verification.rst, 3cc9d73 with the bench change of aa718f2 |
 | mutants caught | 85% of 30, 70% of 20 in control | partition 30 of 30 and 20 of 20; top 29 of 30 and 20 of 20 | sign-off's mutation check, 74a1d77 |
 | core clock, partition | 1.25 ns at SS with OCV | setup +106.9 ps routed; hold -11.7 ps at FF (open) | runs/part_first_route.rst, b5110c9 |
-| core clock, top | as above | -6.7 ps at global routing (open) | runs/top_first_route.rst, 15da23e |
+| core clock, top | as above | setup +0.4 ps, hold -49.6 ps at global routing, no hold repair there (open) | runs/top_first_route.rst, 923bf40 |
 | partition utilisation with macros | 52% | 54.8% routed (51.1% placed) | runs/part_first_route.rst, b5110c9 |
 | SLVT share of cells | at most 32% | partition 17.1% routed, top 18.2% placed | runs/part_first_route.rst, b5110c9; check_slvt.py, d2981ff |
 | partition cells | about 20,000 | 15,423 placed (13,114 synthesised) | runs/part_first_route.rst, b5110c9 |
 | spine cells | about 14,000 (ceiling 42,000 synthesised) | 43,639 synthesised with the descriptor macros | runs/top_first_route.rst, 15da23e |
 | static IR drop, partition | 1.0% | 0.60% | partition sign-off, b5110c9 |
 | static IR drop, top | 2.0% | 1.59% VDD, 1.89% VSS (estimate, not sign-off) | runs/top_ir_study.rst, 382d9a3 |
-| top channels | at most 12 um | 9.936 um widest | cri_top-check-floorplan, d2981ff |
+| top channels | at most 12 um | 9.936 um widest | cri_top-check-floorplan, 90eaa3d |
 
 The partition is smaller and the spine larger than the customer's estimates, with NSLOTS at its
 planned 32. The spine holds the sector generator, whose lane fill and production capacity (needed
@@ -57,28 +59,31 @@ filler in every row, views per corner in sessions of their own); the partition's
 check but two passing; the top to global routing with no overflow; the project's own checks, each
 seen to fail on a bad input: the four-state reset check in Icarus, the scan shift simulation
 through the partition's four chains and the top's 20 chains, the SLVT share, the floorplan checks
-of both levels, and the targets that sign-off does not judge (scripts/check_targets.py). CI
+of both levels (macro pins on their layer's tracks among them), and the targets that sign-off does not judge (scripts/check_targets.py). CI
 (.ci/run) runs the bench, coverage and mutants through sign-off, the partition through global
 placement with its early sign-off, the top's early sign-off, the scan flush, the reset check, the
-targets and SLVT checks and their bad-input tests. It passed in 1,789 s on b9a937d; the bench
-change of 74a1d77 was run here with ``make sim`` and sign-off's mutation check.
+targets and SLVT checks and their bad-input tests. It passed in 3,079 s on 0ab9f32.
 
 Open, in the order of the next work:
 
-- The top's detailed routing stops at 70% of its first pass with DRT-0255 on four pins of
-  descriptor table B (runs/top_first_route.rst). Cutting the M5 straps beside the pins did not
-  help; the floorplan of 84fdc90 moves table B so that its pin edge stands in the router's worker
-  grid as table A's does, and that layout has not yet been routed. Then the top's GDS, its
-  sign-off on a layout (signoff/pending lists every check that cannot run without it), and the
-  flat timing of the four instances with the budget table's flat slacks (``make flat-timing`` is
-  written and tested on placed netlists).
+- The top's detailed routing (``make cri_top-droute``) on the floorplan of 90eaa3d, with the
+  descriptor tables on the M4 tracks: its first pass ended with 35,619 violations and no
+  DRT-0255 (the error that stopped both earlier routes at table B), and the later passes had not
+  ended at 923bf40 (runs/top_first_route.rst). Then the top's GDS, its sign-off on a layout
+  (signoff/pending lists every check that cannot run without it), and the flat timing of the four
+  instances with the budget table's flat slacks (``make flat-timing`` is written and tested on
+  placed netlists).
+- The top's hold: its hold repair against the global routes ran on without gain at TNS -321 ps
+  (worst the spine's ``credit_error`` registers fed from the partitions), and no bound stopped it,
+  so the stage skips it; hold reads -49.6 ps on the global routes (852 endpoints) and must be
+  repaired on the routed top. Why the repair cannot mend the ``credit_error`` endpoints is not
+  known.
 - Partition hold (-11.7 ps at FF, 143 endpoints) and slew (126 pins at SS, worst 0.38 ns against
   0.32 ns), both in signoff/pending. The ECO stage (``make cri_part-eco``) repairs them on the
-  extracted routed block and routes it again without a violation, but the new wires left hold at
-  -21.4 ps and 173 slew misses in the flow's own reading, so the final stage still reads the
-  first routing (runs/part_eco.rst).
+  extracted routed block; drawing every wire again left hold at -21.4 ps and 173 slew misses, and
+  keeping the clock nets' wires stalled the router at about 730 violations. The next form keeps
+  the stored guides of the unchanged nets and removes every wire (runs/part_eco.rst).
 - Partition utilisation after routing is 54.8% against the 52% target.
-- The top's setup (-6.7 ps at global routing in the sector generator), and its 6,239 hold buffers.
 - ``make signoff`` is written and has not yet run from a clean checkout, since the top's routing
   alone takes longer than one session allowed.
 
@@ -89,7 +94,7 @@ Open, in the order of the next work:
 | `make sim` | every bench run in Verilator (`make sim-workload` for one) |
 | `make model` | the Murphi models (needs Debian's rumur; outside CI) |
 | `make cri_part-final` | the partition from RTL to its routed database and GDS in build/cri_part |
-| `make cri_part-eco` | hold, slew and load repair on the routed partition and a new route (not in the path to the GDS) |
+| `make cri_part-eco` | hold, slew and load repair on the routed partition and a new route (not in the path to the GDS; did not yet give a better block) |
 | `make cri_part-views` | the routed partition's LEF and Liberty, one session a corner |
 | `make cri_part-ci` | the partition through global placement, its floorplan check and early sign-off |
 | `make cri_top-groute` | the top from RTL to global routing in build/cri_top, on the partition's early views |
