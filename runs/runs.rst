@@ -165,13 +165,13 @@ before the top level. A dash is a figure that the stage does not produce.
      - repair ran on with TNS fixed at -321 ps; bounds did not stop it
    * - cri_top, no hold repair at global routing (Top: first pass to global routing)
      - 923bf40
-     - 7_groute; 8_droute past its first pass
+     - 8_droute, 0 violations after 8 passes
      - +0.4
      - 0
      - -49.6
      - 0
-     - 35,619 after pass 0
-     - no DRT-0418 or DRT-0255; later passes still running
+     - 0
+     - slack at global routing; no DRT-0418 or DRT-0255; 11,282 s
    * - cri_part, ECO keeping the clock wires (Partition: ECO on the routed block)
      - 498a825
      - 8_eco, stopped in detailed routing
