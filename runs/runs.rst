@@ -165,7 +165,7 @@ before the top level. A dash is a figure that the stage does not produce.
      - repair ran on with TNS fixed at -321 ps; bounds did not stop it
    * - cri_top, no hold repair at global routing (Top: first pass to global routing)
      - 923bf40
-     - 8_droute, 0 violations after 8 passes
+     - 8_droute, 0 violations after 9 passes
      - +0.4
      - 0
      - -49.6

@@ -102,7 +102,7 @@ cannot mend the ``credit_error`` endpoints was not found.
 Global routing without the hold repair (923bf40): setup +0.4 ps, TNS 0, hold -49.6 ps on the global
 routes. Detailed routing on that database printed no DRT-0418 and ran its first pass through without
 DRT-0255: 35,619 violations after it, 40 minutes, 21.2 GB at its peak (12 threads). The later passes
-left 8,209, 624, 104, 5, 1, 1 and 0 violations: detailed routing ended clean after eight passes,
+left 9,784, 8,209, 624, 104, 5, 1, 1 and 0 violations: detailed routing ended clean after nine passes,
 no antenna violation, 11,282 s for the stage (3 h 02 min of routing, 24.9 GB at its peak). The
 top's final stage (GDS, extraction, routed timing), its sign-off on a layout and the flat timing
 had not been run when this record was written.

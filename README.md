@@ -15,7 +15,7 @@ OPEN: 26 checks pass, and hold and slew stand in signoff/pending; two runs of an
 repairs them either routed clean but came out worse or did not converge, and neither is in the path
 to the GDS (runs/part_eco.rst). The top's descriptor tables now stand on the M4 track grid (their
 pins had been 18 nm off it, which is where its first detailed routes stopped); on that floorplan the
-top is routed with no overflow and its detailed routing ended clean (0 violations after eight
+top is routed with no overflow and its detailed routing ended clean (0 violations after nine
 passes, on the flow of 923bf40), but its final stage has not run, so the top's GDS, its sign-off on
 a layout and the flat timing are open (see Status). The RTL is frozen at d3a516c. The figures below come from the
 commits named in each row; runs/runs.rst lists every run.
@@ -67,7 +67,7 @@ targets and SLVT checks and their bad-input tests. It passed in 3,079 s on 0ab9f
 Open, in the order of the next work:
 
 - The top's final stage (``make cri_top-final``): detailed routing on the floorplan of 90eaa3d,
-  with the descriptor tables on the M4 tracks, ended with 0 violations after eight passes and no
+  with the descriptor tables on the M4 tracks, ended with 0 violations after nine passes and no
   DRT-0255 (the error that stopped both earlier routes at table B), 11,282 s on the flow of
   923bf40 (runs/top_first_route.rst). Then the top's GDS, its sign-off on a layout
   (signoff/pending lists every check that cannot run without it), and the flat timing of the four
