@@ -76,13 +76,12 @@ $(PART)/7_groute.odb: $(PART)/7_groute.hash $(PART)/6_cts.odb
 $(PART)/8_droute.odb: $(PART)/8_droute.hash $(PART)/7_groute.odb
 	$(call part_stage,8_droute,$(OPENROAD) flow/lib/droute.tcl)
 
-# Slew, load and hold repair on the extracted routed block, then a new
-# detailed route. Its first run routed clean but missed hold and slew by more
-# than the routed block it started from (runs/part_eco.rst), so the final
-# stage still reads the detailed routing stage.
+# Slew, load and hold repair on the extracted routed block, then a detailed
+# route that keeps the wires of every net that did not change (flow/lib/eco.tcl,
+# runs/part_eco.rst). Six threads, as the other partition stages.
 $(PART)/8_eco.odb: $(PART)/8_eco.hash $(PART)/8_droute.odb
 	$(call part_stage,8_extract,STAGE=8_droute $(OPENROAD) flow/lib/extract.tcl)
-	$(call part_stage,8_eco,$(OPENROAD) flow/lib/eco.tcl)
+	$(call part_stage,8_eco,ECO_THREADS=6 $(OPENROAD) flow/lib/eco.tcl)
 
 $(PART)/9_final.gds: $(PART)/9_final.hash $(PART)/8_droute.odb
 	$(call part_stage,9_final,FROM=8_droute $(OPENROAD) flow/lib/final.tcl)

@@ -22,6 +22,8 @@ TOP_INPUTS_5_place := $(TOP)/4_gplace.hash $(TOP_COMMON) $(TOP_SDC) flow/lib/pla
 TOP_INPUTS_6_cts := $(TOP)/5_place.hash $(TOP_COMMON) $(TOP_SDC) flow/lib/cts.tcl flow/cri_top/clock.tcl
 TOP_INPUTS_7_groute := $(TOP)/6_cts.hash $(TOP_COMMON) $(TOP_SDC) flow/lib/groute.tcl flow/cri_top/groute.tcl
 TOP_INPUTS_8_droute := $(TOP)/7_groute.hash $(TOP_COMMON) flow/lib/droute.tcl
+TOP_INPUTS_8_eco := $(TOP)/8_droute.hash $(TOP_COMMON) $(TOP_SDC) flow/lib/extract.tcl flow/lib/eco.tcl \
+	flow/cri_top/eco.tcl
 TOP_INPUTS_9_final := $(TOP)/8_droute.hash $(TOP_COMMON) $(TOP_SDC) flow/lib/final.tcl scripts/gds.sh \
 	$(PART)/9_final.gds
 
@@ -33,6 +35,7 @@ $(TOP)/5_place.hash: $(TOP)/4_gplace.hash
 $(TOP)/6_cts.hash: $(TOP)/5_place.hash
 $(TOP)/7_groute.hash: $(TOP)/6_cts.hash
 $(TOP)/8_droute.hash: $(TOP)/7_groute.hash
+$(TOP)/8_eco.hash: $(TOP)/8_droute.hash
 $(TOP)/9_final.hash: $(TOP)/8_droute.hash
 
 $(TOP)/%.hash: FORCE
@@ -71,13 +74,20 @@ $(TOP)/7_groute.odb: $(TOP)/7_groute.hash $(TOP)/6_cts.odb
 $(TOP)/8_droute.odb: $(TOP)/8_droute.hash $(TOP)/7_groute.odb
 	$(call top_stage,8_droute,$(OPENROAD) flow/lib/droute.tcl)
 
+# Slew, load, setup and hold repair on the extracted routed top, then a
+# detailed route that keeps the wires of every net that did not change
+# (flow/lib/eco.tcl). Eight threads, so that a partition run fits beside it.
+$(TOP)/8_eco.odb: $(TOP)/8_eco.hash $(TOP)/8_droute.odb
+	$(call top_stage,8_extract,STAGE=8_droute $(OPENROAD) flow/lib/extract.tcl)
+	$(call top_stage,8_eco,ECO_THREADS=8 $(OPENROAD) flow/lib/eco.tcl)
+
 # The partitions' own layout goes into the top's GDS.
 $(TOP)/9_final.gds: $(TOP)/9_final.hash $(TOP)/8_droute.odb
 	$(call top_stage,9_final,FROM=8_droute $(OPENROAD) flow/lib/final.tcl)
 	$(call top_stage,9_gds,scripts/gds.sh $(TOP) cri_top $(PART)/9_final.gds)
 
 .PHONY: cri_top-synth cri_top-floorplan cri_top-pdn cri_top-gplace cri_top-place cri_top-cts \
-	cri_top-groute cri_top-droute cri_top-final
+	cri_top-groute cri_top-droute cri_top-eco cri_top-final
 cri_top-synth: $(TOP)/1_synth.v
 cri_top-floorplan: $(TOP)/2_floorplan.odb
 cri_top-pdn: $(TOP)/3_pdn.odb
@@ -86,6 +96,7 @@ cri_top-place: $(TOP)/5_place.odb
 cri_top-cts: $(TOP)/6_cts.odb
 cri_top-groute: $(TOP)/7_groute.odb
 cri_top-droute: $(TOP)/8_droute.odb
+cri_top-eco: $(TOP)/8_eco.odb
 cri_top-final: $(TOP)/9_final.gds
 
 # early sign-off

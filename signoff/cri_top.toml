@@ -84,11 +84,9 @@ from = ["rst_n", "link_rst_n", "presetn"]
 modes = ["func"]
 reason = "asynchronous reset pins, each synchronised by two flops before any use"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "link_rst_n", "presetn"]
-modes = ["shift"]
-reason = "in shift every flop takes its scan input, so no reset reaches a data pin"
+# The shift mode needs no entry of its own: sign-off searches no crossing in
+# a mode that only shifts the scan chains, and an entry that matches nothing
+# fails.
 
 # configuration handshake between pclk and clk
 [[crossing]]
@@ -117,3 +115,10 @@ hold = { scan_en = 0 }
 ports = ["scan_in", "scan_out"]
 stage = "layout"
 reason = "the spine's scan flops are swapped in after the floorplan and stitched after global placement"
+
+# Every register is a 32-bit word on the 32-bit APB, and the register block
+# decodes paddr[11:2]: the byte offset inside a word is not read.
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "APB byte offset within a 32-bit register word, not decoded"

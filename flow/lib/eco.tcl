@@ -1,65 +1,118 @@
-# ECO stage on the routed block: slew, load and hold repair against the
-# extracted wires, then a new detailed route of the data nets.
+# ECO stage on a routed block or top: slew, load, setup and hold repair
+# against the extracted wires, then a detailed route that keeps every wire it
+# can.
 #
-# Only new and resized cells move, every other cell is locked around the
-# legaliser. The clock nets keep their wires: the first run of this stage
-# routed every net again, the clock tree's wires came out longer (a leaf
-# buffer of the age matrix's gated tree went from about 20 to 67 ps), and
-# the hold repair that had been judged on the old tree no longer held. Here
-# the router gets no guides for the clock nets, so it leaves their wires as
-# they are, and every other signal wire is removed and routed again, on its
-# old guide where its pins did not change and on a new one where they did.
-# Routing only the changed nets (the other wires kept) left about 830
-# violations after five passes, with the new cells' pins against wires that
-# the router would not move. Extraction in this session would rewrite the
-# wires (see extract.tcl), so the SPEF comes from a session of its own.
+# Only new and resized cells move; every other cell is locked around the
+# legaliser. A net is changed when it is new, when its pins changed, or when
+# one of its cells is new, resized or moved. A changed net loses its wires
+# and gets a guide from a new global route. Every other net keeps its wires
+# and the guide that the global routing stage gave it, so that the detailed
+# router may move it aside for the new cells' pins and route it back along
+# its old path.
+#
+# Earlier forms of this stage (runs/part_eco.rst): routing only the changed
+# nets, with the other nets' wires kept but their guides lost, stalled at
+# about 830 violations, since the router does not move a wire that has no
+# guide. Removing every signal wire and routing again from a new global
+# route ran clean, but the new wires redrew the clock tree and undid the
+# hold repair. Keeping the clock nets' wires without guides and rerouting
+# the rest did not converge (726 violations at pass five).
+#
+# Extraction in this session would rewrite the wires (see extract.tcl), so
+# the SPEF comes from a session of its own.
 source flow/lib/openroad.tcl
-# The ECO runs beside the top's detailed route, so it takes four threads,
-# pinned so that it repeats.
-set_thread_count 4
+# The thread count is pinned by make (ECO_THREADS), so that a run repeats.
+set_thread_count $::env(ECO_THREADS)
 load_stage 8_droute
 set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
 set ::clock_tree_built 1
 read_constraints
 
 # Sign-off read slews up to 19% above the flow's repair target at the far
-# pins of long routed nets, and the data nets are routed again after the
-# repair, so slew and load are repaired with 30% of margin. Hold is repaired
-# with 5 ps more than the flow's margin, for the new data wires and since
-# hold inside a block reads a few ps worse in flat timing than alone.
+# pins of long routed nets, so slew and load are repaired with 30% of
+# margin. Hold is repaired with 5 ps more than the flow's margin, since hold
+# inside a block reads a few ps worse in flat timing than alone, and setup
+# with a margin of 10 ps where it misses.
 set eco_hold_margin [expr {$hold_margin + 5}]
+set eco_setup_margin 10
 set eco_slew_margin 30
 # the global routing stage's layer shares
 set route_adjustments {M2 0.6 M3 0.3 M4 0.1 M5 0.1 M6 0.1 M7 0.1}
 
 proc slack_line {label} {
-    format "%s: setup WNS %.1f ps, hold WNS %.1f ps, slew violations %d" $label \
-        [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}] \
-        [sta::max_slew_violation_count]
+    format "%s: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps, slew violations %d" $label \
+        [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::total_negative_slack_cmd max] * 1e12}] \
+        [expr {[sta::worst_slack_cmd min] * 1e12}] [sta::max_slew_violation_count]
 }
 
-# parasitics of the routed block, extracted in a session of their own
+# parasitics of the routed design, extracted in a session of their own
 foreach corner {slow fast} {
     read_spef -corner $corner $build/8_droute.spef
 }
 puts [slack_line "before the ECO"]
 
-set masters {}
-foreach inst [$block getInsts] {
-    dict set masters [$inst getName] [[$inst getMaster] getName]
+# The routed design as it stands: each cell's master and place, each net's
+# pins and guides.
+proc net_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    foreach bterm [$net getBTerms] {
+        lappend pins [$bterm getName]
+    }
+    return [lsort $pins]
 }
 remove_fillers
+set cells {}
+foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] [$box xMin] [$box yMin]]
+}
+set old_pins {}
+set old_guides {}
+set guide_count 0
+foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+        continue
+    }
+    set name [$net getName]
+    dict set old_pins $name [net_pins $net]
+    set guides {}
+    foreach guide [$net getGuides] {
+        set box [$guide getBox]
+        set via [$guide getViaLayer]
+        lappend guides [list [[$guide getLayer] getName] \
+            [expr {$via eq "NULL" ? "" : [$via getName]}] \
+            [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+            [$guide isCongested] [$guide isConnectedToTerm] [$guide isJumper]]
+        incr guide_count
+    }
+    dict set old_guides $name $guides
+}
+puts "ECO: [dict size $old_guides] nets with $guide_count guides saved"
+
+# a level's own edits, if it has any (their nets count as changed below)
+if {[file exists flow/$::env(BLOCK)/eco.tcl]} {
+    source flow/$::env(BLOCK)/eco.tcl
+    puts [slack_line "after the level's own edits"]
+}
 
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
+puts [slack_line "after slew and load repair"]
+if {[sta::worst_slack_cmd max] < $eco_setup_margin * 1e-12} {
+    repair_timing -setup -setup_margin $eco_setup_margin -skip_buffer_removal -verbose
+    puts [slack_line "after setup repair"]
+}
 repair_timing -hold -hold_margin $eco_hold_margin -verbose
 puts [slack_line "after repair, before routing"]
 
-set changed {}
+# Old cells stay where they are; new and resized ones are legalised.
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
-        lappend changed $inst
-    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    if {[dict exists $cells $name] && [lindex [dict get $cells $name] 0] eq [[$inst getMaster] getName]
+        && [$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
     }
 }
@@ -69,40 +122,52 @@ foreach inst [$block getInsts] {
         $inst setPlacementStatus PLACED
     }
 }
-# A clock net keeps its wires unless one of its cells is new or resized.
-set changed_names {}
-foreach inst $changed {
-    dict set changed_names [$inst getName] 1
+
+# changed cells: new, resized or moved
+set changed_cells {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set box [$inst getBBox]
+    if {![dict exists $cells $name]
+        || [dict get $cells $name] ne [list [[$inst getMaster] getName] [$box xMin] [$box yMin]]} {
+        dict set changed_cells $name 1
+    }
 }
+set changed_nets {}
 set kept_nets {}
-set rerouted 0
 foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+    if {[$net isSpecial]} {
         continue
     }
-    set keep [expr {[$net getSigType] eq "CLOCK"}]
-    if {$keep} {
+    set name [$net getName]
+    set changed [expr {![dict exists $old_pins $name] || [dict get $old_pins $name] ne [net_pins $net]}]
+    if {!$changed} {
         foreach iterm [$net getITerms] {
-            if {[dict exists $changed_names [[$iterm getInst] getName]]} {
-                set keep 0
+            if {[dict exists $changed_cells [[$iterm getInst] getName]]} {
+                set changed 1
                 break
             }
         }
     }
-    if {$keep} {
-        lappend kept_nets $net
+    if {$changed} {
+        lappend changed_nets $net
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
     } else {
-        odb::dbWire_destroy [$net getWire]
-        incr rerouted
+        lappend kept_nets $net
     }
 }
-puts "ECO: [llength $changed] new or resized cells; wires of $rerouted nets removed,\
-    [llength $kept_nets] clock nets kept as routed"
+puts "ECO: [dict size $changed_cells] new, resized or moved cells; [llength $changed_nets] changed nets\
+    rerouted, [llength $kept_nets] nets keep their wires and guides"
 if {![llength $kept_nets]} {
-    utl::error FLW 7 "the ECO found no clock net to keep"
+    utl::error FLW 7 "the ECO kept no net's wires"
 }
 
-# global routing as in the global routing stage, with its layer shares
+# Global routing as in the global routing stage, with its layer shares,
+# gives the changed nets their guides. The ECO's cells sit where the flow's
+# repair left no room, so a little overflow may remain; the detailed router
+# then judges it.
 lassign [split $signal_layers -] first_layer last_layer
 set first_layer [string range $first_layer 1 end]
 set last_layer [string range $last_layer 1 end]
@@ -112,15 +177,21 @@ foreach {layer share} $route_adjustments {
         set_global_routing_layer_adjustment $layer $share
     }
 }
-# The ECO's cells sit where the flow's repair left no room, so a little
-# overflow may remain here; the detailed router then judges it.
 pin_access
 global_route -congestion_iterations 30 -allow_congestion -verbose \
     -congestion_report_file $build/8_eco.congestion.rpt
-# Global routing leaves the kept wires in place but gives their nets guides
-# too; without guides the detailed router leaves a net's wires as they are.
+
+# The kept nets get their old guides back, which hold their wires.
 foreach net $kept_nets {
     $net clearGuides
+    foreach guide [dict get $old_guides [$net getName]] {
+        lassign $guide layer via x0 y0 x1 y1 congested term jumper
+        set box [odb::new_Rect $x0 $y0 $x1 $y1]
+        set via_layer [expr {$via eq "" ? "NULL" : [$tech findLayer $via]}]
+        set new [odb::dbGuide_create $net [$tech findLayer $layer] $via_layer $box $congested]
+        $new setIsConnectedToTerm $term
+        $new setIsJumper $jumper
+    }
 }
 
 detailed_route -output_drc $build/8_eco.drc.rpt -droute_end_iter 64 -verbose 1
