@@ -106,3 +106,69 @@ left 9,784, 8,209, 624, 104, 5, 1, 1 and 0 violations: detailed routing ended cl
 no antenna violation, 11,282 s for the stage (3 h 02 min of routing, 24.9 GB at its peak). The
 top's final stage (GDS, extraction, routed timing), its sign-off on a layout and the flat timing
 had not been run when this record was written.
+
+Final stage, first sign-off on the layout and flat timing
+----------------------------------------------------------
+
+The routed top of 923bf40 went through its final stage unchanged (extraction, routed timing, GDS with
+the partitions' GDS merged; 180 s and 18 s at 12 threads): setup -51.1 ps at SS (TNS -2,763 ps),
+hold -53.0 ps at FF in the flow's report, 51,164 cells placed, 8,027 of them SLVT.
+
+The top's full sign-off on that layout (both modes, every corner, 8 cores, 38 minutes) passed every
+layout check: placement, macros, grid, routing (0 violations, no open or short on 52,800 nets),
+antenna, drc (258 rules of the deck, no violation), lvs (wires and vias traced to the cells' and the
+partitions' pins), parasitics, corners, sdc, constrained and exceptions, and equivalence of every
+register with the synthesised netlist. It found these misses:
+
+- The descriptor tables' ``rclk`` and ``wclk`` differ from the synthesised netlist. The clock tree
+  stage takes the clock pins of the two tables off the net before building the tree, and hangs
+  them afterwards on the nearest buffer named ``clkbuf_leaf_*``; that was a leaf of a walker's gated
+  clock (``u_walk_gate.gated_clk`` of contexts 0 and 1), so the tables were clocked only while that
+  walker's clock gate was open. Every bench run then failed on the final netlist (slots retired with
+  none of their requests issued), while all pass on the synthesised one, and the power and IR
+  checks, which need the workload's activity on the final netlist, could not run. The RTL
+  comparison also found 653 registers and 28 macro inputs different from the RTL, among them the
+  tables' clocks; the rest of that list was not analysed.
+- Setup -51.1 ps at SS (141 endpoints, TNS -2.77 ns), from the sector generator's ``state_select``
+  registers on the register tree to walker entries behind a bank's clock gate; hold -16.2 ps at SS
+  and -44.4 ps at FF (from the partitions' ``credit_error`` outputs and the steering registers into
+  the register tree, whose last two levels take up to 55 and 80 ps at FF).
+- Clock slew 101 ps at TT on 37 of 6,845 pins (at most 60 ps). The routed register-tree nets
+  detour: ``clknet_4_13_0_clk_regs`` drives seven leaf buffers 77 um apart in x and 9 um in y with
+  272 um of wire, 143 um of it on M5.
+- 237 pins over the 0.32 ns slew limit at SS (worst 0.466 ns).
+- ``apb_paddr[1:0]`` unread (the byte offset inside a 32-bit register word) and a shift-mode
+  reset crossing entry that matched nothing: both were faults of the sign-off configuration, fixed
+  in baf1c69.
+
+Flat timing (``make flat-timing``, the routed netlists and SPEF of both levels, four sessions of
+about 3.5 minutes and 2.4 GB each) on the same layout:
+
+=====  =====  ==========  ==========  =========  ==========
+corner mode   setup WNS   setup TNS   hold WNS   hold TNS
+=====  =====  ==========  ==========  =========  ==========
+slow   func   -51.1 ps    -2,768 ps   -16.8 ps   -186 ps
+slow   shift  +768.3 ps   0           -16.2 ps   -161 ps
+fast   func   +289.3 ps   0           -44.4 ps   -3,508 ps
+fast   shift  +1016.5 ps  0           -44.4 ps   -3,402 ps
+=====  =====  ==========  ==========  =========  ==========
+
+Inside the four instances the flat setup slack is +106.9 ps, as alone, and hold +1.5 to +2.8 ps
+(-11.7 ps alone at FF, with the partition's own clock arrival at its pin). The port budget table
+(Port budgets, written by ``make cri_part-budget``) now gives each port group's flat slacks; the
+credits inputs miss hold by 22 to 34 ps in every instance, and requests, configuration and the busy
+and status outputs miss by up to 28 ps in some.
+
+ECO of the routed top, first try
+--------------------------------
+
+``make cri_top-eco`` (baf1c69, 8 threads) moved the four table clock pins to the nearest leaves of
+the ungated register tree (``clknet_leaf_0_clk_regs`` and ``clknet_leaf_12_clk_regs``). With the
+tables on the later register tree, setup read -88.5 ps (TNS -10.4 ns). Slew and load repair (30%
+margin) left 3 slew misses of 259; setup repair reached +10.1 ps; hold repair (15 ps margin) met
+2,127 endpoints and reached +15.0 ps with 2,785 buffers, without the churn seen against the global
+routes. 3,506 cells were new, resized or moved, and 6,978 nets lost their wires; 49,005 kept theirs
+and their old guides. Global routing of the changed nets left 257 overflows (202,290 um). The
+detailed route's first pass stood at 12,962 violations at 30% after 20 minutes, 23.2 GB; it would
+not have ended within the session, and was stopped. The top's GDS and sign-off above are those of
+the routed database before the ECO.
