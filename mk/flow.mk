@@ -24,7 +24,9 @@ PART_INPUTS_7_groute := $(PART)/6_cts.hash $(PART_COMMON) $(PART_SDC) flow/lib/g
 PART_INPUTS_8_droute := $(PART)/7_groute.hash $(PART_COMMON) flow/lib/droute.tcl
 PART_INPUTS_8_eco := $(PART)/8_droute.hash $(PART_COMMON) $(PART_SDC) flow/lib/extract.tcl \
 	flow/lib/eco.tcl
-PART_INPUTS_9_final := $(PART)/8_droute.hash $(PART_COMMON) $(PART_SDC) flow/lib/final.tcl scripts/gds.sh
+# The routed stage that the final stage reads: the detailed route, or the ECO.
+PART_FINAL_FROM := 8_droute
+PART_INPUTS_9_final := $(PART)/$(PART_FINAL_FROM).hash $(PART_COMMON) $(PART_SDC) flow/lib/final.tcl scripts/gds.sh
 PART_INPUTS_views := $(PART)/9_final.hash $(PART_COMMON) $(PART_SDC) flow/lib/views.tcl
 PART_INPUTS_views_early := $(PART)/7_groute.hash $(PART_COMMON) $(PART_SDC) flow/lib/views.tcl
 
@@ -36,7 +38,7 @@ $(PART)/6_cts.hash: $(PART)/5_place.hash
 $(PART)/7_groute.hash: $(PART)/6_cts.hash
 $(PART)/8_droute.hash: $(PART)/7_groute.hash
 $(PART)/8_eco.hash: $(PART)/8_droute.hash
-$(PART)/9_final.hash: $(PART)/8_droute.hash
+$(PART)/9_final.hash: $(PART)/$(PART_FINAL_FROM).hash
 $(PART)/views.hash: $(PART)/9_final.hash
 $(PART)/views_early.hash: $(PART)/7_groute.hash
 
@@ -83,8 +85,8 @@ $(PART)/8_eco.odb: $(PART)/8_eco.hash $(PART)/8_droute.odb
 	$(call part_stage,8_extract,STAGE=8_droute $(OPENROAD) flow/lib/extract.tcl)
 	$(call part_stage,8_eco,ECO_THREADS=6 $(OPENROAD) flow/lib/eco.tcl)
 
-$(PART)/9_final.gds: $(PART)/9_final.hash $(PART)/8_droute.odb
-	$(call part_stage,9_final,FROM=8_droute $(OPENROAD) flow/lib/final.tcl)
+$(PART)/9_final.gds: $(PART)/9_final.hash $(PART)/$(PART_FINAL_FROM).odb
+	$(call part_stage,9_final,FROM=$(PART_FINAL_FROM) $(OPENROAD) flow/lib/final.tcl)
 	$(call part_stage,9_gds,scripts/gds.sh $(PART) cri_part)
 
 # One session a corner, so that each view keeps its own corner's delays.

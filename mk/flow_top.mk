@@ -24,7 +24,9 @@ TOP_INPUTS_7_groute := $(TOP)/6_cts.hash $(TOP_COMMON) $(TOP_SDC) flow/lib/grout
 TOP_INPUTS_8_droute := $(TOP)/7_groute.hash $(TOP_COMMON) flow/lib/droute.tcl
 TOP_INPUTS_8_eco := $(TOP)/8_droute.hash $(TOP_COMMON) $(TOP_SDC) flow/lib/extract.tcl flow/lib/eco.tcl \
 	flow/cri_top/eco.tcl
-TOP_INPUTS_9_final := $(TOP)/8_droute.hash $(TOP_COMMON) $(TOP_SDC) flow/lib/final.tcl scripts/gds.sh \
+# The routed stage that the final stage reads: the detailed route, or the ECO.
+TOP_FINAL_FROM := 8_droute
+TOP_INPUTS_9_final := $(TOP)/$(TOP_FINAL_FROM).hash $(TOP_COMMON) $(TOP_SDC) flow/lib/final.tcl scripts/gds.sh \
 	$(PART)/9_final.gds
 
 $(TOP)/1_synth.hash: $(PART)/views_early/cri_part.lef
@@ -36,7 +38,7 @@ $(TOP)/6_cts.hash: $(TOP)/5_place.hash
 $(TOP)/7_groute.hash: $(TOP)/6_cts.hash
 $(TOP)/8_droute.hash: $(TOP)/7_groute.hash
 $(TOP)/8_eco.hash: $(TOP)/8_droute.hash
-$(TOP)/9_final.hash: $(TOP)/8_droute.hash
+$(TOP)/9_final.hash: $(TOP)/$(TOP_FINAL_FROM).hash
 
 $(TOP)/%.hash: FORCE
 	@mkdir -p $(@D)
@@ -82,8 +84,8 @@ $(TOP)/8_eco.odb: $(TOP)/8_eco.hash $(TOP)/8_droute.odb
 	$(call top_stage,8_eco,ECO_THREADS=8 $(OPENROAD) flow/lib/eco.tcl)
 
 # The partitions' own layout goes into the top's GDS.
-$(TOP)/9_final.gds: $(TOP)/9_final.hash $(TOP)/8_droute.odb
-	$(call top_stage,9_final,FROM=8_droute $(OPENROAD) flow/lib/final.tcl)
+$(TOP)/9_final.gds: $(TOP)/9_final.hash $(TOP)/$(TOP_FINAL_FROM).odb
+	$(call top_stage,9_final,FROM=$(TOP_FINAL_FROM) $(OPENROAD) flow/lib/final.tcl)
 	$(call top_stage,9_gds,scripts/gds.sh $(TOP) cri_top $(PART)/9_final.gds)
 
 .PHONY: cri_top-synth cri_top-floorplan cri_top-pdn cri_top-gplace cri_top-place cri_top-cts \

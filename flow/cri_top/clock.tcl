@@ -33,11 +33,46 @@ clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L B
 set_propagated_clock [all_clocks]
 
 # descriptor macros back on the register tree
+# Only a leaf of the ungated tree will do: a leaf whose input reaches the
+# clock port through buffers alone. Taking any clkbuf_leaf_* once put both
+# tables on a walker's gated clock (see flow/cri_top/eco.tcl).
+proc ungated_leaf {inst port_net} {
+    set current $inst
+    for {set seen 0} {$seen < 64} {incr seen} {
+        set input ""
+        foreach iterm [$current getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                set input [$iterm getNet]
+            }
+        }
+        if {$input eq ""} {
+            return 0
+        }
+        if {[$input getName] eq [$port_net getName]} {
+            return 1
+        }
+        set driver ""
+        foreach iterm [$input getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+            return 0
+        }
+        set current $driver
+    }
+    return 0
+}
+set port_net [[[ord::get_db_block] findBTerm $clock_port] getNet]
 set leaf_buffers {}
 foreach inst [[ord::get_db_block] getInsts] {
-    if {[string match clkbuf_leaf_* [$inst getName]]} {
+    if {[string match clkbuf_leaf_* [$inst getName]] && [ungated_leaf $inst $port_net]} {
         lappend leaf_buffers $inst
     }
+}
+if {![llength $leaf_buffers]} {
+    utl::error FLW 9 "no leaf buffer of the ungated clock tree found"
 }
 foreach entry $macro_clock_pins {
     lassign $entry iterm root_net
