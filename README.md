@@ -10,15 +10,19 @@ doc/interface.rst.
 
 ![cri_part routed: every row filled, the four queue macros and the M5 and M6 straps](runs/cri_part_route.png)
 
-The design is not signed off. The partition is routed to GDS and its full sign-off reads SIGNOFF
-OPEN: 26 checks pass, and hold and slew stand in signoff/pending; two runs of an ECO stage that
-repairs them either routed clean but came out worse or did not converge, and neither is in the path
-to the GDS (runs/part_eco.rst). The top's descriptor tables now stand on the M4 track grid (their
-pins had been 18 nm off it, which is where its first detailed routes stopped); on that floorplan the
-top is routed with no overflow and its detailed routing ended clean (0 violations after nine
-passes, on the flow of 923bf40), but its final stage has not run, so the top's GDS, its sign-off on
-a layout and the flat timing are open (see Status). The RTL is frozen at d3a516c. The figures below come from the
-commits named in each row; runs/runs.rst lists every run.
+The design is not signed off. Both levels are routed to GDS and have a full sign-off verdict in
+both modes. The partition reads SIGNOFF OPEN: 25 checks pass, and hold and slew stand in
+signoff/pending. The top's first sign-off on its layout passes every layout check (drc, lvs,
+routing, antenna, grid) but found the descriptor tables clocked from a leaf of a walker's gated
+clock, which fails every bench run on the final netlist; the clock tree stage is fixed for the
+next build (3b793da), and the top's ECO stage makes the same move on the routed database. The top
+also misses setup (-51.1 ps), hold (-44.4 ps at FF), clock slew and data slew; signoff/pending
+lists every miss with its figure. Flat timing has run on all four instances. The ECO stage of
+either level has not yet ended with a clean route (runs/part_eco.rst, runs/top_first_route.rst),
+so neither is in the path to the GDS. The RTL is frozen at d3a516c. The figures below come from
+the commits named in each row; runs/runs.rst lists every run.
+
+![cri_top routed: the four partitions (orange), the spine's cells in the corridor with the two descriptor tables, the empty notch, and the M8 and M9 mesh](runs/cri_top_route.png)
 
 ## Targets and results
 
@@ -32,9 +36,9 @@ commits named in each row; runs/runs.rst lists every run.
 | coverage, lines and branches | 90% each | top 100% and 98.3%, partition 100% and 100% | doc/verification.rst, 3cc9d73 with the bench change of aa718f2 |
 | mutants caught | 85% of 30, 70% of 20 in control | partition 30 of 30 and 20 of 20; top 29 of 30 and 20 of 20 | sign-off's mutation check, 74a1d77 |
 | core clock, partition | 1.25 ns at SS with OCV | setup +106.9 ps routed; hold -11.7 ps at FF (open) | runs/part_first_route.rst, b5110c9 |
-| core clock, top | as above | setup +0.4 ps, hold -49.6 ps at global routing, no hold repair there (open) | runs/top_first_route.rst, 923bf40 |
+| core clock, top | as above | routed: setup -51.1 ps at SS, hold -44.4 ps at FF (open) | top sign-off and runs/top_first_route.rst, layout of 923bf40's flow |
 | partition utilisation with macros | 52% | 54.8% routed (51.1% placed) | runs/part_first_route.rst, b5110c9 |
-| SLVT share of cells | at most 32% | partition 17.1% routed, top 18.2% placed | runs/part_first_route.rst, b5110c9; check_slvt.py, d2981ff |
+| SLVT share of cells | at most 32% | partition 17.1% routed, top 15.7% routed (8,027 of 51,164) | runs/part_first_route.rst, b5110c9; runs/top_first_route.rst, 923bf40's flow |
 | partition cells | about 20,000 | 15,423 placed (13,114 synthesised) | runs/part_first_route.rst, b5110c9 |
 | spine cells | about 14,000 (ceiling 42,000 synthesised) | 43,639 synthesised with the descriptor macros | runs/top_first_route.rst, 15da23e |
 | static IR drop, partition | 1.0% | 0.60% | partition sign-off, b5110c9 |
@@ -56,7 +60,9 @@ that every layout here is built from); the self-checking bench (twelve runs, all
 and coverage in CI; the partition's mutants are all caught since 74a1d77); the partition from RTL
 to GDS (four scan chains of 509 flops, the queue macros' clocks on the register tree, M2 to M6,
 filler in every row, views per corner in sessions of their own); the partition's sign-off, every
-check but two passing; the top to global routing with no overflow; the project's own checks, each
+check but two passing; the top to GDS (detailed routing clean after nine passes) with its first
+full sign-off, every layout check passing; flat timing of the four instances in both modes at SS
+and FF, with each port group's flat slacks in the port budget table; the project's own checks, each
 seen to fail on a bad input: the four-state reset check in Icarus, the scan shift simulation
 through the partition's four chains and the top's 20 chains, the SLVT share, the floorplan checks
 of both levels (macro pins on their layer's tracks among them), and the targets that sign-off does not judge (scripts/check_targets.py). CI
@@ -66,23 +72,23 @@ targets and SLVT checks and their bad-input tests. It passed in 3,079 s on 0ab9f
 
 Open, in the order of the next work:
 
-- The top's final stage (``make cri_top-final``): detailed routing on the floorplan of 90eaa3d,
-  with the descriptor tables on the M4 tracks, ended with 0 violations after nine passes and no
-  DRT-0255 (the error that stopped both earlier routes at table B), 11,282 s on the flow of
-  923bf40 (runs/top_first_route.rst). Then the top's GDS, its sign-off on a layout
-  (signoff/pending lists every check that cannot run without it), and the flat timing of the four
-  instances with the budget table's flat slacks (``make flat-timing`` is written and tested on
-  placed netlists).
-- The top's hold: its hold repair against the global routes ran on without gain at TNS -321 ps
-  (worst the spine's ``credit_error`` registers fed from the partitions), and no bound stopped it,
-  so the stage skips it; hold reads -49.6 ps on the global routes (852 endpoints) and must be
-  repaired on the routed top. Why the repair cannot mend the ``credit_error`` endpoints is not
-  known.
+- The top's clock tree: the fix of 3b793da (descriptor tables on the ungated tree only) needs the
+  top rebuilt from its clock tree stage (about 5 hours to a route at 12 threads). On the current
+  layout the tables run on a walker's gated clock, so gate-level simulation, the RTL comparison,
+  equivalence of the tables' clocks, power and IR stand open (signoff/pending).
+- The top's timing on the routed database: setup -51.1 ps at SS, hold -16.2 ps at SS and -44.4 ps
+  at FF, clock slew 101 ps at TT (the register tree's routed nets detour, on M5 up to twice their
+  span), 237 slew pins at SS. The top's ECO stage (``make cri_top-eco``) repaired setup, hold and
+  slew on the extracted wires (+10.1 ps, +15.0 ps, 3 slew pins), but its detailed route was stopped
+  in its first pass (runs/top_first_route.rst). The clock nets' detours want a look at the clock
+  layers' use in global routing before the next build.
 - Partition hold (-11.7 ps at FF, 143 endpoints) and slew (126 pins at SS, worst 0.38 ns against
-  0.32 ns), both in signoff/pending. The ECO stage (``make cri_part-eco``) repairs them on the
-  extracted routed block; drawing every wire again left hold at -21.4 ps and 173 slew misses, and
-  keeping the clock nets' wires stalled the router at about 730 violations. The next form keeps
-  the stored guides of the unchanged nets and removes every wire (runs/part_eco.rst).
+  0.32 ns), both in signoff/pending. Three forms of the ECO stage have been tried; none has ended
+  with a clean route that keeps the repair (runs/part_eco.rst). The west half of the register
+  tree's root arrives about 40 ps after the east half at FF, which is where the hold misses come
+  from; fixing the tree means rebuilding the partition's clock tree and the top's early views.
+- In flat timing the partitions' credit inputs miss hold by 22 to 34 ps in every instance (Port
+  budgets).
 - Partition utilisation after routing is 54.8% against the 52% target.
 - ``make signoff`` is written and has not yet run from a clean checkout, since the top's routing
   alone takes longer than one session allowed.
