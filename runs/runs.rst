@@ -181,3 +181,30 @@ before the top level. A dash is a figure that the stage does not produce.
      - 0
      - 726 in pass 5
      - on the extracted old wires; did not converge, not in the build
+   * - cri_top, final stage and first sign-off on the layout (Top: final stage, first sign-off on the layout and flat timing)
+     - 923bf40 flow, sign-off on 3b793da
+     - 9_final, GDS
+     - -51.1
+     - -2,765
+     - -44.4
+     - 0
+     - 0
+     - 51,164 cells; every layout check passes; tables on a gated clock
+   * - flat timing, four instances (same record)
+     - 62464e6
+     - routed netlists and SPEF
+     - -51.1
+     - -2,769
+     - -44.4
+     - -
+     - -
+     - inside the instances +106.9 setup, +1.5 hold
+   * - cri_top, ECO first try (Top: ECO of the routed top, first try)
+     - baf1c69
+     - 8_eco, stopped in detailed routing
+     - +10.1
+     - 0
+     - +15.0
+     - 257
+     - 12,962 at 30% of pass 0
+     - on the extracted old wires; 2,785 hold buffers; stopped
