@@ -137,3 +137,36 @@ stay. The run was stopped at 3 h 48 min; nothing of it is in the build, the fina
 remains is the one that keeps the routes' shape without keeping the wires: remove every wire, keep
 the stored guides of the nets whose pins did not change (the routed database holds a guide for
 every net) and give new guides only to the changed nets.
+
+Third run: unchanged nets keep their wires and guides
+------------------------------------------------------
+
+flow/lib/eco.tcl of baf1c69 (6 threads) saves every net's guides from the routed database, repairs,
+removes the wires of changed nets only (new, with new pins, or on a new, resized or moved cell),
+global-routes for their guides and gives every other net its old guides back, so that the router
+may move those wires aside and back along their old path. The script was edited while this run was
+in its route (the hook for a level's own edits, which the partition does not have); it stopped on a
+Tcl error after saving its database, and the stage's hash was written again by hand for the edited
+script.
+
+The repair matched the second run: 39 cells resized and 199 buffers for slew and load, 1,067 hold
+buffers, setup +116.0 ps, hold +15.0 ps and no slew miss on the old wires. 1,305 cells were new,
+resized or moved; 2,593 nets lost their wires and 14,654 kept theirs. Global routing of the changed
+nets between the kept wires left 368 overflows and gave them 68,335 um. Detailed routing converged:
+12,738, 1,974, 1,727, 266, 186, 174, 140, 80, 36, 10, 6, 6 and 0 violations after thirteen passes,
+no antenna violation, 2 h 14 min at 6 threads, 10.5 GB at its peak.
+
+The routed result is worse than the block it started from. The final stage on it read setup
+-30.7 ps at SS (TNS -78.5 ps) and hold -2.6 ps in the flow. A sign-off run on it (not recorded,
+stopped after the timing checks) gave hold passing at every corner but setup -30.7 ps at SS
+(4 endpoints) and 302 pins over the 0.32 ns slew limit at SS, worst 0.773 ns (231 at TT, 216 at
+FF). The worst path ran through an AO22 of 347 ps and two buffers of 119 and 103 ps on nets that the
+ECO rerouted, then four hold buffers into a queue macro's read address: the changed nets, routed
+around the kept wires, came out long. The final stage reads 8_droute again, so the partition's GDS
+and sign-off stay those of b5110c9's layout.
+
+What the three runs show: a repair judged on the old wires holds only if the new wires are as
+short as the estimate. The next form repairs with the changed nets' new global routes in the
+timing (repair, global route of the changed nets, estimate their parasitics from those routes,
+repair again) before detailed routing, and leaves room for the hold buffers where the queue
+macros' address pins are.

@@ -208,3 +208,12 @@ before the top level. A dash is a figure that the stage does not produce.
      - 257
      - 12,962 at 30% of pass 0
      - on the extracted old wires; 2,785 hold buffers; stopped
+   * - cri_part, ECO keeping unchanged nets' wires and guides (Partition: third run)
+     - baf1c69
+     - 8_eco, routed clean; final stage on it
+     - -30.7
+     - -78.5
+     - -2.6
+     - 368
+     - 0
+     - 302 slew pins at SS (worst 0.773 ns); not in the build

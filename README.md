@@ -17,9 +17,10 @@ routing, antenna, grid) but found the descriptor tables clocked from a leaf of a
 clock, which fails every bench run on the final netlist; the clock tree stage is fixed for the
 next build (3b793da), and the top's ECO stage makes the same move on the routed database. The top
 also misses setup (-51.1 ps), hold (-44.4 ps at FF), clock slew and data slew; signoff/pending
-lists every miss with its figure. Flat timing has run on all four instances. The ECO stage of
-either level has not yet ended with a clean route (runs/part_eco.rst, runs/top_first_route.rst),
-so neither is in the path to the GDS. The RTL is frozen at d3a516c. The figures below come from
+lists every miss with its figure. Flat timing has run on all four instances. The partition's ECO
+stage now routes clean but came out worse than the block it repairs (setup -30.7 ps, 302 slew
+pins), and the top's was stopped in its first routing pass (runs/part_eco.rst,
+runs/top_first_route.rst), so neither is in the path to the GDS. The RTL is frozen at d3a516c. The figures below come from
 the commits named in each row; runs/runs.rst lists every run.
 
 ![cri_top routed: the four partitions (orange), the spine's cells in the corridor with the two descriptor tables, the empty notch, and the M8 and M9 mesh](runs/cri_top_route.png)
@@ -83,8 +84,11 @@ Open, in the order of the next work:
   in its first pass (runs/top_first_route.rst). The clock nets' detours want a look at the clock
   layers' use in global routing before the next build.
 - Partition hold (-11.7 ps at FF, 143 endpoints) and slew (126 pins at SS, worst 0.38 ns against
-  0.32 ns), both in signoff/pending. Three forms of the ECO stage have been tried; none has ended
-  with a clean route that keeps the repair (runs/part_eco.rst). The west half of the register
+  0.32 ns), both in signoff/pending. Three forms of the ECO stage have been tried; the third
+  (unchanged nets keep their wires and guides) routed clean in thirteen passes, but the changed
+  nets, routed around the kept wires, came out long: setup -30.7 ps and 302 slew pins, so it is not
+  used (runs/part_eco.rst). The next form re-times the changed nets on their new global routes and
+  repairs again before detailed routing. The west half of the register
   tree's root arrives about 40 ps after the east half at FF, which is where the hold misses come
   from; fixing the tree means rebuilding the partition's clock tree and the top's early views.
 - In flat timing the partitions' credit inputs miss hold by 22 to 34 ps in every instance (Port
