@@ -3,7 +3,8 @@
 # cri_part flow, stage by stage
 # Each stage's hash file holds the hashes of its inputs and of the previous
 # stage's hash file. It is rewritten only when that content changes, so a
-# stage is redone when its inputs change and not when their dates do.
+# stage is redone when its inputs change and not when their dates do. Each
+# make writes its own temporary file, so that two makes may share a stage's hash.
 PART := build/cri_part
 PART_ENV := BLOCK=cri_part BUILD=$(PART)
 PART_RTL := $(shell echo 'source flow/cri_part/setup.tcl; puts [join $$rtl_files]' | tclsh)
@@ -44,8 +45,8 @@ $(PART)/views_early.hash: $(PART)/7_groute.hash
 
 $(PART)/%.hash: FORCE
 	@mkdir -p $(@D)
-	@sha256sum $(PART_INPUTS_$*) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@tmp=$@.$$$$.new; sha256sum $(PART_INPUTS_$*) > $$tmp; \
+	if cmp -s $$tmp $@; then rm -f $$tmp; else mv -f $$tmp $@; fi
 
 # A stage's log is printed in part when it fails.
 define part_stage

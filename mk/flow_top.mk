@@ -42,8 +42,8 @@ $(TOP)/9_final.hash: $(TOP)/$(TOP_FINAL_FROM).hash
 
 $(TOP)/%.hash: FORCE
 	@mkdir -p $(@D)
-	@sha256sum $(TOP_INPUTS_$*) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@tmp=$@.$$$$.new; sha256sum $(TOP_INPUTS_$*) > $$tmp; \
+	if cmp -s $$tmp $@; then rm -f $$tmp; else mv -f $$tmp $@; fi
 
 # A stage's log is printed in part when it fails.
 define top_stage
