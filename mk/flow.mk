@@ -80,11 +80,12 @@ $(PART)/8_droute.odb: $(PART)/8_droute.hash $(PART)/7_groute.odb
 	$(call part_stage,8_droute,$(OPENROAD) flow/lib/droute.tcl)
 
 # Slew, load and hold repair on the extracted routed block, then a detailed
-# route that keeps the wires of every net that did not change (flow/lib/eco.tcl,
-# runs/part_eco.rst). Six threads, as the other partition stages.
+# route of the whole block, each unchanged net along its old guide
+# (flow/lib/eco.tcl, runs/part_eco.rst). Six threads, as the other partition
+# stages.
 $(PART)/8_eco.odb: $(PART)/8_eco.hash $(PART)/8_droute.odb
 	$(call part_stage,8_extract,STAGE=8_droute $(OPENROAD) flow/lib/extract.tcl)
-	$(call part_stage,8_eco,ECO_THREADS=6 $(OPENROAD) flow/lib/eco.tcl)
+	$(call part_stage,8_eco,ECO_THREADS=6 ECO_ROUTE=all $(OPENROAD) flow/lib/eco.tcl)
 
 $(PART)/9_final.gds: $(PART)/9_final.hash $(PART)/$(PART_FINAL_FROM).odb
 	$(call part_stage,9_final,FROM=$(PART_FINAL_FROM) $(OPENROAD) flow/lib/final.tcl)

@@ -18,11 +18,23 @@
 # hold repair. Keeping the clock nets' wires without guides and rerouting
 # the rest did not converge (726 violations at pass five).
 #
+# ECO_ROUTE chooses which wires go: "changed" (the form above) or "all".
+# With "changed", the third form routed clean in thirteen passes, but the
+# changed nets, routed around the kept wires, came out long (setup -30.7 ps,
+# 302 slew misses). With "all", every signal and clock wire is removed and
+# the detailed router draws the whole block again, each unchanged net along
+# its old guide, the changed nets along new ones: a full detailed route,
+# whose wires follow the paths that the repair was timed on.
+#
 # Extraction in this session would rewrite the wires (see extract.tcl), so
 # the SPEF comes from a session of its own.
 source flow/lib/openroad.tcl
 # The thread count is pinned by make (ECO_THREADS), so that a run repeats.
 set_thread_count $::env(ECO_THREADS)
+set eco_route [expr {[info exists ::env(ECO_ROUTE)] ? $::env(ECO_ROUTE) : "changed"}]
+if {$eco_route ni {changed all}} {
+    utl::error FLW 10 "ECO_ROUTE is $eco_route: changed or all"
+}
 load_stage 8_droute
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
@@ -151,15 +163,16 @@ foreach net [$block getNets] {
     }
     if {$changed} {
         lappend changed_nets $net
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
     } else {
         lappend kept_nets $net
     }
+    if {($changed || $eco_route eq "all") && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
 }
 puts "ECO: [dict size $changed_cells] new, resized or moved cells; [llength $changed_nets] changed nets\
-    rerouted, [llength $kept_nets] nets keep their wires and guides"
+    get new guides, [llength $kept_nets] nets keep their guides ($eco_route: wires of\
+    [expr {$eco_route eq "all" ? "every net" : "the changed nets"}] removed)"
 if {![llength $kept_nets]} {
     utl::error FLW 7 "the ECO kept no net's wires"
 }
