@@ -19,4 +19,30 @@ proc repair_timing {args} {
     puts "repair_timing $args"
     rsz_repair_timing {*}$args
 }
+
+# The incremental routes after each repair may end with overflow. On the
+# tables' new clocks (3b793da) the full route needed 28 of its 30 extra
+# iterations to reach no overflow, and the incremental route after a slew
+# repair that changed nothing then stopped the stage with GRT-0232. The top's
+# incremental routes therefore allow congestion, and the stage prints the
+# overflow that each leaves (from its congestion report), for the detailed
+# router to judge.
+rename global_route grt_global_route
+proc global_route {args} {
+    if {"-end_incremental" ni $args} {
+        return [grt_global_route {*}$args]
+    }
+    grt_global_route {*}$args -allow_congestion
+    set index [lsearch $args -congestion_report_file]
+    if {$index >= 0} {
+        set file [lindex $args [expr {$index + 1}]]
+        set count 0
+        if {[file exists $file]} {
+            set handle [open $file]
+            set count [regexp -all -line {^violation type} [read $handle]]
+            close $handle
+        }
+        puts "incremental global route: $count congested edges left ($file)"
+    }
+}
 source flow/lib/groute.tcl
