@@ -20,29 +20,45 @@ proc repair_timing {args} {
     rsz_repair_timing {*}$args
 }
 
-# The incremental routes after each repair may end with overflow. On the
-# tables' new clocks (3b793da) the full route needed 28 of its 30 extra
-# iterations to reach no overflow, and the incremental route after a slew
-# repair that changed nothing then stopped the stage with GRT-0232. The top's
-# incremental routes therefore allow congestion, and the stage prints the
-# overflow that each leaves (from its congestion report), for the detailed
-# router to judge.
+# The incremental routes after each repair are replaced by full routes. On
+# the tables' ungated clocks (3b793da) the first full route needed 28 of its
+# 30 extra iterations and left three congested edges at table A's pin edge;
+# the incremental route after a slew repair that had changed nothing then
+# stopped the stage with GRT-0232, with -allow_congestion as well (04a78cd).
+# A full route after a repair is skipped when the repair changed no cell.
+# Each prints the congested edges that it leaves (from its report), for the
+# detailed router to judge.
+proc design_signature {} {
+    set cells {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        lappend cells [$inst getName] [[$inst getMaster] getName] [$inst getLocation]
+    }
+    return [join $cells]
+}
 rename global_route grt_global_route
 proc global_route {args} {
+    if {"-start_incremental" in $args} {
+        return
+    }
     if {"-end_incremental" ni $args} {
-        return [grt_global_route {*}$args]
+        grt_global_route {*}$args
+        set ::routed_signature [design_signature]
+        return
     }
-    grt_global_route {*}$args -allow_congestion
     set index [lsearch $args -congestion_report_file]
-    if {$index >= 0} {
-        set file [lindex $args [expr {$index + 1}]]
-        set count 0
-        if {[file exists $file]} {
-            set handle [open $file]
-            set count [regexp -all -line {^violation type} [read $handle]]
-            close $handle
-        }
-        puts "incremental global route: $count congested edges left ($file)"
+    set file [lindex $args [expr {$index + 1}]]
+    if {[design_signature] eq $::routed_signature} {
+        puts "global route after repair: no cell changed, the routes stand"
+        return
     }
+    grt_global_route -congestion_iterations 30 -allow_congestion -congestion_report_file $file
+    set ::routed_signature [design_signature]
+    set count 0
+    if {[file exists $file]} {
+        set handle [open $file]
+        set count [regexp -all -line {^violation type} [read $handle]]
+        close $handle
+    }
+    puts "global route after repair: $count congested edges left ($file)"
 }
 source flow/lib/groute.tcl
