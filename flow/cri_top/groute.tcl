@@ -35,6 +35,19 @@ proc design_signature {} {
     }
     return [join $cells]
 }
+# The top keeps half of M2 rather than the shared stage's 60%. With 60% the
+# first route left three congested edges at table A's pin edge (capacity 1,
+# usage 2), the repairs' route updates then stopped with GRT-0232, and the
+# route needed 28 of its 30 extra iterations; with half, a trial route of
+# the same database used 40.7% of the resources instead of 45.1% and left
+# no congested edge.
+rename set_global_routing_layer_adjustment grt_set_layer_adjustment
+proc set_global_routing_layer_adjustment {layer share} {
+    if {$layer eq "M2"} {
+        set share 0.5
+    }
+    grt_set_layer_adjustment $layer $share
+}
 rename global_route grt_global_route
 proc global_route {args} {
     if {"-start_incremental" in $args} {
