@@ -26,7 +26,9 @@ PART_INPUTS_8_droute := $(PART)/7_groute.hash $(PART_COMMON) flow/lib/droute.tcl
 PART_INPUTS_8_eco := $(PART)/8_droute.hash $(PART_COMMON) $(PART_SDC) flow/lib/extract.tcl \
 	flow/lib/eco.tcl
 # The routed stage that the final stage reads: the detailed route, or the ECO.
-PART_FINAL_FROM := 8_droute
+# The ECO that routes the whole block again along the old guides left one
+# hold miss of 130 (runs/part_eco.rst, fourth run), so the final stage reads it.
+PART_FINAL_FROM := 8_eco
 PART_INPUTS_9_final := $(PART)/$(PART_FINAL_FROM).hash $(PART_COMMON) $(PART_SDC) flow/lib/final.tcl scripts/gds.sh
 PART_INPUTS_views := $(PART)/9_final.hash $(PART_COMMON) $(PART_SDC) flow/lib/views.tcl
 PART_INPUTS_views_early := $(PART)/7_groute.hash $(PART_COMMON) $(PART_SDC) flow/lib/views.tcl
