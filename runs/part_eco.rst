@@ -170,3 +170,59 @@ short as the estimate. The next form repairs with the changed nets' new global r
 timing (repair, global route of the changed nets, estimate their parasitics from those routes,
 repair again) before detailed routing, and leaves room for the hold buffers where the queue
 macros' address pins are.
+
+Fourth run: the whole block routed again along the old guides
+-------------------------------------------------------------
+
+flow/lib/eco.tcl of 96e11d4 with ``ECO_ROUTE=all`` (the partition's make target, 6 threads), on the
+detailed route that ``make signoff`` rebuilt from an empty build area in the same session
+(runs/clean_rebuild.rst). The repair is the third run's; then every wire, clock nets' included, is
+removed, the changed nets get guides from a new global route, and every other net gets its own old
+guides back, so that the detailed router draws the whole block again along the paths that the
+repair was timed on.
+
+Repair, on the extracted wires of that 8_droute:
+
+=====================================  ===========  ===========  ==============
+state                                  setup WNS    hold WNS     slew misses
+=====================================  ===========  ===========  ==============
+routed (8_droute), extracted           +99.7 ps     -14.8 ps     134
+after repair_design and hold repair    +113.2 ps    +15.0 ps     0
+=====================================  ===========  ===========  ==============
+
+repair_design added 196 buffers on 199 nets; hold repair met 671 endpoints with 1,007 buffers. 1,246
+cells were new, resized or moved and 2,492 nets got new guides; 14,692 kept their guides. Global
+routing: no overflow (46.8% of the resources). Detailed routing converged in 22 passes: 8,306,
+2,834, 2,690, 679, 531, 376, 300, 215, 212, 160, 124, 101, 49, 11, 11, 11, 3, 3, 3, 1, 1 and 0, no
+antenna violation, 1 h 49 min of routing at 6 threads (the top's global routing and three trial
+routes ran beside it), 9.3 GB at its peak; the stage took 6,978 s.
+
+The final stage on it (``PART_FINAL_FROM=8_eco``) read setup +51.2 ps and hold -3.7 ps in the
+flow. Sign-off on that layout, recorded in runs/signoff.csv at b20fd14's files: SIGNOFF OPEN, 25
+passed, slack and electrical open.
+
+=====================  =================  =================
+figure                 8_droute           8_eco (this run)
+=====================  =================  =================
+setup, SS              +99.7 ps           +51.2 ps
+hold, FF               -10.8 ps, 130      -3.7 ps, 1
+                       endpoints          endpoint
+hold, SS and TT        -4.7 and -6.4 ps   +9.7 and +2.7 ps
+slew pins over 0.32    134 at SS (worst   119 at SS (worst
+ns                     0.373 ns), 9 at    0.621 ns), 78 at
+                       TT and FF          TT, 69 at FF
+utilisation            -                  56.3%
+cells placed           -                  16,626
+power, IR drop         24.3 mW, 0.60%     24.4 mW, 0.60%
+=====================  =================  =================
+
+The 8_droute column is the sign-off that ``make signoff`` ran on its own rebuild (not recorded;
+SIGNOFF OPEN, 26 passed). The one hold miss left is a scan path, ``u_age.pair_q[280]`` to
+``g_chan[3].u_chan.wr_data_q[49]/SI``, timed in both modes. Drawing every wire again kept the hold
+repair (the second run, with new global routes for every net, had lost it), but 119 pins still
+break the slew limit, some by twice as much as before: nets that the repair left short on the old
+wires came out longer on the new ones. The final stage now reads this ECO (b20fd14): a hold miss is
+a functional fault at any clock, where a slow edge costs timing that setup still covers by 51 ps
+(though delays read at such slews are less certain).
+Slew stays open; the next round repairs slew with the new wires extracted and routes only its own
+few changes, as the third run did for its changed nets.
