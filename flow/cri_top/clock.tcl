@@ -10,7 +10,7 @@ set_wire_rc -clock -layer M5
 # descriptor macros
 # The tree builder puts macros on a tree of their own, which clocked a top's
 # SRAM 150 ps before its flops. Their clock pins leave the net for the build
-# and join the register tree's nearest leaf buffer after it.
+# and join the ungated register tree after it (below).
 set macro_clock_pins {}
 foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] getName] ne "fakeregfile_64x64"} {
@@ -33,8 +33,10 @@ clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L B
 set_propagated_clock [all_clocks]
 
 # descriptor macros back on the register tree
-# Only a leaf of the ungated tree will do: a leaf whose input reaches the
-# clock port through buffers alone. Taking any clkbuf_leaf_* once put both
+# Only a leaf of the ungated register tree will do: a leaf whose input
+# reaches the clock port through buffers alone. The tree of the clock gates
+# and partitions (clkbuf_leaf_*_clk) is left out: it holds the delay chains
+# that balance the partitions. Taking any clkbuf_leaf_* once put both
 # tables on a walker's gated clock (see flow/cri_top/eco.tcl).
 proc ungated_leaf {inst port_net} {
     set current $inst
@@ -67,16 +69,40 @@ proc ungated_leaf {inst port_net} {
 set port_net [[[ord::get_db_block] findBTerm $clock_port] getNet]
 set leaf_buffers {}
 foreach inst [[ord::get_db_block] getInsts] {
-    if {[string match clkbuf_leaf_* [$inst getName]] && [ungated_leaf $inst $port_net]} {
+    if {[string match clkbuf_leaf_*_clk_regs [$inst getName]] && [ungated_leaf $inst $port_net]} {
         lappend leaf_buffers $inst
     }
 }
 if {![llength $leaf_buffers]} {
     utl::error FLW 9 "no leaf buffer of the ungated clock tree found"
 }
-foreach entry $macro_clock_pins {
-    lassign $entry iterm root_net
-    set box [[$iterm getInst] getBBox]
+# Each table's two clock pins get a buffer of their own, driven from the
+# ungated tree two levels above the nearest leaf buffer's input, so that the
+# table is clocked about two buffer stages before the registers that write
+# it. The tables need about 50 ps of hold on every input; hung on a leaf
+# with the registers, the clock tree stage's hold repair put 462 buffers in
+# chains right at the two tables' 288 input pins (3,227 of its 6,298 hold
+# buffers west of x = 45 um), and global routing then congested at table A
+# (runs/clean_rebuild.rst). The partition clocks its queue macros the same
+# way (flow/cri_part/clock.tcl).
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+proc buffer_input {net} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        return ""
+    }
+    return [[[$driver getInst] findITerm A] getNet]
+}
+foreach macro [lsort -unique [lmap entry $macro_clock_pins {[lindex $entry 0] getInst}]] {
+    set pins {}
+    foreach entry $macro_clock_pins {
+        set iterm [lindex $entry 0]
+        if {[$iterm getInst] eq $macro} {
+            lappend pins $iterm
+        }
+    }
+    set box [$macro getBBox]
     set nearest ""
     set best 1e12
     foreach leaf $leaf_buffers {
@@ -87,5 +113,30 @@ foreach entry $macro_clock_pins {
             set nearest $leaf
         }
     }
-    $iterm connect [[$nearest findITerm Y] getNet]
+    set source [[$nearest findITerm A] getNet]
+    foreach level {1 2} {
+        set upper [buffer_input $source]
+        if {$upper eq ""} {
+            utl::error FLW 11 "[$macro getName]: the tree above [$nearest getName] has no buffer $level levels up"
+        }
+        set source $upper
+    }
+    set y 0
+    foreach iterm $pins {
+        lassign [$iterm getAvgXY] found pin_x pin_y
+        set y [expr {$y + $pin_y / [llength $pins]}]
+    }
+    set name [regsub -all {[^A-Za-z0-9_]} [$macro getName] _]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx8_ASAP7_75t_L] clkbuf_macro_$name]
+    $buffer setLocation [expr {int([$box xMax] + 2 * $dbu)}] [expr {int($y)}]
+    $buffer setPlacementStatus PLACED
+    $buffer setSourceType TIMING
+    [$buffer findITerm A] connect $source
+    set leaf_net [odb::dbNet_create $block clknet_macro_$name]
+    $leaf_net setSigType CLOCK
+    [$buffer findITerm Y] connect $leaf_net
+    foreach iterm $pins {
+        $iterm connect $leaf_net
+    }
+    puts "[$macro getName] clocks on [$buffer getName] from [$source getName] (nearest leaf [$nearest getName])"
 }
