@@ -10,18 +10,19 @@ doc/interface.rst.
 
 ![cri_part routed: every row filled, the four queue macros and the M5 and M6 straps](runs/cri_part_route.png)
 
-The design is not signed off. Both levels are routed to GDS and have a full sign-off verdict in
-both modes. The partition reads SIGNOFF OPEN: 25 checks pass, and hold and slew stand in
-signoff/pending. The top's first sign-off on its layout passes every layout check (drc, lvs,
-routing, antenna, grid) but found the descriptor tables clocked from a leaf of a walker's gated
-clock, which fails every bench run on the final netlist; the clock tree stage is fixed for the
-next build (3b793da), and the top's ECO stage makes the same move on the routed database. The top
-also misses setup (-51.1 ps), hold (-44.4 ps at FF), clock slew and data slew; signoff/pending
-lists every miss with its figure. Flat timing has run on all four instances. The partition's ECO
-stage now routes clean but came out worse than the block it repairs (setup -30.7 ps, 302 slew
-pins), and the top's was stopped in its first routing pass (runs/part_eco.rst,
-runs/top_first_route.rst), so neither is in the path to the GDS. The RTL is frozen at d3a516c. The figures below come from
-the commits named in each row; runs/runs.rst lists every run.
+The design is not signed off. Both levels have been routed to GDS and have a full sign-off verdict in
+both modes. The partition reads SIGNOFF OPEN with 25 checks passing: its final stage now reads the
+ECO that routes the whole block again along its old guides, which left one hold miss (-3.7 ps at
+FF, from 130) and 119 slew misses (runs/part_eco.rst, fourth run). ``make signoff`` ran from an
+empty build area (runs/clean_rebuild.rst): the partition rebuilt to its sign-off, but the top, on
+the clock tree fix of 3b793da (descriptor tables on the ungated register tree), did not get past
+global routing in good shape: its first route congested at table A's edge, and once that was
+cleared (half of M2 kept) the setup repair's changes came back 256 ps worse after the route update,
+through hold-buffer chains at the west-edge inputs detouring round table A. The top's layout,
+sign-off and flat timing figures below are therefore still those of the 923bf40 layout, on which
+the descriptor tables ran on a walker's gated clock; signoff/pending lists every miss with its
+figure. The RTL is frozen at d3a516c. The figures below come from the commits named in each row;
+runs/runs.rst lists every run.
 
 ![cri_top routed: the four partitions (orange), the spine's cells in the corridor with the two descriptor tables, the empty notch, and the M8 and M9 mesh](runs/cri_top_route.png)
 
@@ -36,13 +37,13 @@ the commits named in each row; runs/runs.rst lists every run.
 | lane fill, 2- and 3-sector rows at stride 17 | at least 3.96 a cycle | 3.986 | sign-off bench, b5110c9 |
 | coverage, lines and branches | 90% each | top 100% and 98.3%, partition 100% and 100% | doc/verification.rst, 3cc9d73 with the bench change of aa718f2 |
 | mutants caught | 85% of 30, 70% of 20 in control | partition 30 of 30 and 20 of 20; top 29 of 30 and 20 of 20 | sign-off's mutation check, 74a1d77 |
-| core clock, partition | 1.25 ns at SS with OCV | setup +106.9 ps routed; hold -11.7 ps at FF (open) | runs/part_first_route.rst, b5110c9 |
+| core clock, partition | 1.25 ns at SS with OCV | setup +51.2 ps routed; hold -3.7 ps at FF, one endpoint (open) | partition sign-off, runs/part_eco.rst, b20fd14 |
 | core clock, top | as above | routed: setup -51.1 ps at SS, hold -44.4 ps at FF (open) | top sign-off and runs/top_first_route.rst, layout of 923bf40's flow |
-| partition utilisation with macros | 52% | 54.8% routed (51.1% placed) | runs/part_first_route.rst, b5110c9 |
-| SLVT share of cells | at most 32% | partition 17.1% routed, top 15.7% routed (8,027 of 51,164) | runs/part_first_route.rst, b5110c9; runs/top_first_route.rst, 923bf40's flow |
-| partition cells | about 20,000 | 15,423 placed (13,114 synthesised) | runs/part_first_route.rst, b5110c9 |
+| partition utilisation with macros | 52% | 56.3% routed after the ECO (51.1% placed); the floorplan check fails on it | partition sign-off and make check-floorplan-part-final, b20fd14 |
+| SLVT share of cells | at most 32% | partition 16.2% routed (2,692 of 16,626), top 15.7% routed (8,027 of 51,164) | make check-slvt-part, b20fd14; runs/top_first_route.rst, 923bf40's flow |
+| partition cells | about 20,000 | 16,626 placed after the ECO (13,114 synthesised) | partition sign-off, b20fd14 |
 | spine cells | about 14,000 (ceiling 42,000 synthesised) | 43,639 synthesised with the descriptor macros | runs/top_first_route.rst, 15da23e |
-| static IR drop, partition | 1.0% | 0.60% | partition sign-off, b5110c9 |
+| static IR drop, partition | 1.0% | 0.60% | partition sign-off, b20fd14 |
 | static IR drop, top | 2.0% | 1.59% VDD, 1.89% VSS (estimate, not sign-off) | runs/top_ir_study.rst, 382d9a3 |
 | top channels | at most 12 um | 9.936 um widest | cri_top-check-floorplan, 90eaa3d |
 
@@ -60,8 +61,8 @@ cycle and the pick pipeline; full RTL at NSLOTS = 32 with all 18 macros, frozen 
 that every layout here is built from); the self-checking bench (twelve runs, all passing, mutants
 and coverage in CI; the partition's mutants are all caught since 74a1d77); the partition from RTL
 to GDS (four scan chains of 509 flops, the queue macros' clocks on the register tree, M2 to M6,
-filler in every row, views per corner in sessions of their own); the partition's sign-off, every
-check but two passing; the top to GDS (detailed routing clean after nine passes) with its first
+filler in every row, views per corner in sessions of their own), rebuilt by ``make signoff`` from an
+empty build area, with its ECO; the partition's sign-off, every check but two passing; the top to GDS (detailed routing clean after nine passes) with its first
 full sign-off, every layout check passing; flat timing of the four instances in both modes at SS
 and FF, with each port group's flat slacks in the port budget table; the project's own checks, each
 seen to fail on a bad input: the four-state reset check in Icarus, the scan shift simulation
@@ -69,33 +70,33 @@ through the partition's four chains and the top's 20 chains, the SLVT share, the
 of both levels (macro pins on their layer's tracks among them), and the targets that sign-off does not judge (scripts/check_targets.py). CI
 (.ci/run) runs the bench, coverage and mutants through sign-off, the partition through global
 placement with its early sign-off, the top's early sign-off, the scan flush, the reset check, the
-targets and SLVT checks and their bad-input tests. It passed in 3,079 s on 0ab9f32.
+targets and SLVT checks and their bad-input tests. It passed in 2,691 s on e4d621b.
 
 Open, in the order of the next work:
 
-- The top's clock tree: the fix of 3b793da (descriptor tables on the ungated tree only) needs the
-  top rebuilt from its clock tree stage (about 5 hours to a route at 12 threads). On the current
-  layout the tables run on a walker's gated clock, so gate-level simulation, the RTL comparison,
-  equivalence of the tables' clocks, power and IR stand open (signoff/pending).
-- The top's timing on the routed database: setup -51.1 ps at SS, hold -16.2 ps at SS and -44.4 ps
-  at FF, clock slew 101 ps at TT (the register tree's routed nets detour, on M5 up to twice their
-  span), 237 slew pins at SS. The top's ECO stage (``make cri_top-eco``) repaired setup, hold and
-  slew on the extracted wires (+10.1 ps, +15.0 ps, 3 slew pins), but its detailed route was stopped
-  in its first pass (runs/top_first_route.rst). The clock nets' detours want a look at the clock
-  layers' use in global routing before the next build.
-- Partition hold (-11.7 ps at FF, 143 endpoints) and slew (126 pins at SS, worst 0.38 ns against
-  0.32 ns), both in signoff/pending. Three forms of the ECO stage have been tried; the third
-  (unchanged nets keep their wires and guides) routed clean in thirteen passes, but the changed
-  nets, routed around the kept wires, came out long: setup -30.7 ps and 302 slew pins, so it is not
-  used (runs/part_eco.rst). The next form re-times the changed nets on their new global routes and
-  repairs again before detailed routing. The west half of the register
-  tree's root arrives about 40 ps after the east half at FF, which is where the hold misses come
-  from; fixing the tree means rebuilding the partition's clock tree and the top's early views.
-- In flat timing the partitions' credit inputs miss hold by 22 to 34 ps in every instance (Port
-  budgets).
-- Partition utilisation after routing is 54.8% against the 52% target.
-- ``make signoff`` is written and has not yet run from a clean checkout, since the top's routing
-  alone takes longer than one session allowed.
+- The top on the fixed clock tree: rebuilt from an empty build area, the top's global routing met
+  congestion at table A (runs/clean_rebuild.rst). ab4fa99 clocks each descriptor table two buffer
+  stages before its registers, as the partition clocks its queue macros: the clock tree stage then
+  put 180 hold buffers at the tables' inputs instead of 462 (5,464 in all instead of 6,298), with
+  setup -2.6 ps instead of -22.9 ps. The top's global and detailed routing on it, its final stage,
+  its sign-off with --record and flat timing come next (about 4 hours at 12 threads). Until then
+  the top's sign-off figures are those of the 923bf40 layout, where the tables ran on a walker's
+  gated clock, so gate-level simulation, the RTL comparison, equivalence of the tables' clocks,
+  power and IR stand open there (signoff/pending).
+- The top's timing on a routed database (923bf40 layout: setup -51.1 ps at SS, hold -44.4 ps at
+  FF, clock slew 101 ps at TT with the register tree's routed nets detouring, 237 slew pins at SS).
+  The partition's ECO form that routes the whole block again along its old guides is the one to
+  try at the top.
+- Partition slew: 119 pins over 0.32 ns at SS after the ECO (worst 0.621 ns), and one hold miss at
+  FF (-3.7 ps, a scan path), both in signoff/pending (runs/part_eco.rst, fourth run).
+- Partition utilisation: 56.3% after the ECO against the 52% target; the project's floorplan check
+  fails on the final database (its limit is 3 points).
+- In flat timing the partitions' credit inputs missed hold by 22 to 34 ps in every instance (923bf40
+  layout; Port budgets).
+- ``make signoff`` ran from an empty build area and stopped at the top's global routing
+  (runs/clean_rebuild.rst); it has not yet run through.
+- Detailed routing of the partition at 6 threads did not repeat b5110c9's violation counts on the
+  same global routes, so routed figures move by a few ps from build to build.
 
 ## Use
 
@@ -104,12 +105,12 @@ Open, in the order of the next work:
 | `make sim` | every bench run in Verilator (`make sim-workload` for one) |
 | `make model` | the Murphi models (needs Debian's rumur; outside CI) |
 | `make cri_part-final` | the partition from RTL to its routed database and GDS in build/cri_part |
-| `make cri_part-eco` | hold, slew and load repair on the routed partition and a new route (not in the path to the GDS; did not yet give a better block) |
+| `make cri_part-eco` | hold, slew and load repair on the routed partition, then the whole block routed again along its old guides (the final stage reads it) |
 | `make cri_part-views` | the routed partition's LEF and Liberty, one session a corner |
 | `make cri_part-ci` | the partition through global placement, its floorplan check and early sign-off |
 | `make cri_top-groute` | the top from RTL to global routing in build/cri_top, on the partition's early views |
 | `make cri_top-final` | the top to its routed database and GDS |
-| `make signoff` | both levels to GDS, both sign-offs and the own checks, with a list of failures |
+| `make signoff` | both levels to GDS, both sign-offs and the own checks, with a list of failures; the partition's route and sign-off run beside the top's build |
 | `signoff run signoff/cri_part.toml` | the partition's sign-off |
 | `make ci-function` | sign-off of lock, design, bench, mutants and coverage |
 | `make coverage` | line and branch coverage of both levels |
