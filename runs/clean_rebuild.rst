@@ -57,7 +57,7 @@ The clock tree stage hung both descriptor tables on leaves of the ungated regist
 (``clknet_leaf_10_clk_regs`` and ``clknet_leaf_12_clk_regs``, each reaching the clock port through
 buffers only; read from the database in a scratch session), as 3b793da intends.
 
-Global routing did not pass as before. Four attempts:
+Global routing did not pass as before. Five attempts:
 
 1. The stage as it stood (60% of M2 kept, the shared stage's incremental routes after each
    repair). The first route needed 28 of its 30 extra iterations and left three congested edges,
@@ -87,10 +87,36 @@ cover x 1.1 to 106 um and y 84 to 198 um: the route goes round table A and the w
 its pin edge, which is where the first route had left its congested edges. The clock tree stage
 places hold buffers of the west-edge inputs and of table A's inputs in that 12 um strip; its hold
 repair ended on the tables' ``wdata_in`` pins and added 6,298 buffers, against 5,659 on 90eaa3d's
-floorplan with the tables on a walker's gated leaf. The floorplan of that
-strip (its width, or the west-edge ports' place) is the next change; the detailed route started
-on attempt 4's database (12 threads) cannot close timing and is not a result.
+floorplan with the tables on a walker's gated leaf. The detailed route started on
+attempt 4's database could not close timing and was stopped in its first pass.
+
+5. ab4fa99: each table is clocked by a BUFx8 of its own, driven from ``clknet_1_0_0_clk_regs``,
+   two levels above the nearest leaf's input (``clkbuf_leaf_10_clk_regs`` for table A,
+   ``clkbuf_leaf_12_clk_regs`` for B), so that the tables are clocked about two buffer stages
+   before the registers that write them, as the partition clocks its queue macros. Counted in the
+   clock tree stage's database: hold buffers in chains right at the tables' 288 input pins fell
+   from 462 to 180, all hold buffers from 6,298 to 5,464, and those west of x = 45 um from 3,227 to
+   2,318.
+
+==============  =================================================================  =======
+stage           result                                                             time
+==============  =================================================================  =======
+6_cts           setup -2.6 ps (TNS -5.4 ps), hold +1.4 ps, 5,464 hold buffers      946 s
+7_groute        first route 4 min 38 s with no congested edge; 38.9% of the        1,164 s
+                resources, 628,496 um; slew repair 7 resized and 112 buffers
+                (76 misses); setup repair to +0.012 ps; after the route update
+                setup 0.0 ps, TNS 0, hold -33.5 ps (hold is not repaired at the
+                top's global routing)
+==============  =================================================================  =======
+
+Detailed routing on it (``make cri_top-droute``, 12 threads) started at the end of the session and
+has no result here.
 
 ``make signoff`` did not end this session: the top has no route on the fixed clock tree, so its
 final stage, its sign-off, the top's own checks and flat timing did not run on a new layout. The
 top's figures in runs/signoff.csv remain those of the 923bf40 layout (runs/top_first_route.rst).
+
+The own checks that need only the partition or the sources passed on this build: the reset check in
+Icarus and its bad-input test, every bench run (``make sim``) and the targets check with its
+bad-input test, and the bad-input tests of the SLVT check and of the partition's floorplan check; on the ECO's final database, the scan flush and the SLVT share
+(16.2%) passed and the floorplan check failed on utilisation (56.3% against 52% within 3 points).

@@ -217,3 +217,66 @@ before the top level. A dash is a figure that the stage does not produce.
      - 368
      - 0
      - 302 slew pins at SS (worst 0.773 ns); not in the build
+   * - cri_part, make signoff from an empty build area (Clean rebuild)
+     - 33c5bca
+     - 9_final, full sign-off (not recorded)
+     - +99.7
+     - 0
+     - -10.8
+     - 0
+     - 0
+     - 134 slew pins at SS; droute counts differ from b5110c9's
+   * - cri_part, ECO routing the whole block along its old guides (Partition: fourth run)
+     - 96e11d4 flow, b20fd14
+     - 8_eco, 9_final, sign-off recorded
+     - +51.2
+     - 0
+     - -3.7
+     - 0
+     - 0
+     - 16,626 cells, 56.3%; 119 slew pins at SS (worst 0.621 ns)
+   * - cri_top, tables on an ungated leaf (Clean rebuild)
+     - 33c5bca
+     - 6_cts
+     - -22.9
+     - -78.2
+     - +1.4
+     - -
+     - -
+     - 6,298 hold buffers
+   * - cri_top, global routing as before (Clean rebuild, attempts 1 and 2)
+     - 33c5bca, 04a78cd
+     - 7_groute, stopped (GRT-0232)
+     - -
+     - -
+     - -
+     - 3 edges
+     - -
+     - congestion at table A's edge
+   * - cri_top, full routes after each repair (Clean rebuild, attempt 3)
+     - 03984c5
+     - 7_groute
+     - -92.5
+     - -1,010
+     - -40.3
+     - 0
+     - -
+     - setup repair had reached +0.6 ps
+   * - cri_top, half of M2 kept (Clean rebuild, attempt 4)
+     - f1f7af2
+     - 7_groute
+     - -255.6
+     - -23,832
+     - -40.9
+     - 0
+     - -
+     - hold-buffer chains detour round table A
+   * - cri_top, tables on their own clock buffers (Clean rebuild, attempt 5)
+     - ab4fa99
+     - 7_groute
+     - 0.0
+     - 0
+     - -33.5
+     - 0
+     - -
+     - 5,464 hold buffers at the tree (setup -2.6 ps there)
