@@ -18,7 +18,9 @@ empty build area (runs/clean_rebuild.rst): the partition rebuilt to its sign-off
 the clock tree fix of 3b793da (descriptor tables on the ungated register tree), did not get past
 global routing in good shape: its first route congested at table A's edge, and once that was
 cleared (half of M2 kept) the setup repair's changes came back 256 ps worse after the route update,
-through hold-buffer chains at the west-edge inputs detouring round table A. The top's layout,
+through hold-buffer chains at the west-edge inputs detouring round table A. With each table clocked
+two buffer stages early from its own clock buffer (ab4fa99), global routing passed with setup
+0.0 ps; its detailed route had not ended at this commit. The top's layout,
 sign-off and flat timing figures below are therefore still those of the 923bf40 layout, on which
 the descriptor tables ran on a walker's gated clock; signoff/pending lists every miss with its
 figure. The RTL is frozen at d3a516c. The figures below come from the commits named in each row;
@@ -78,8 +80,9 @@ Open, in the order of the next work:
   congestion at table A (runs/clean_rebuild.rst). ab4fa99 clocks each descriptor table two buffer
   stages before its registers, as the partition clocks its queue macros: the clock tree stage then
   put 180 hold buffers at the tables' inputs instead of 462 (5,464 in all instead of 6,298), with
-  setup -2.6 ps instead of -22.9 ps. The top's global and detailed routing on it, its final stage,
-  its sign-off with --record and flat timing come next (about 4 hours at 12 threads). Until then
+  setup -2.6 ps instead of -22.9 ps, and global routing then passed with no congested edge, setup
+  0.0 ps and hold -33.5 ps (hold is not repaired there). Its detailed route (about 3 hours at 12
+  threads), final stage, sign-off with --record and flat timing come next. Until then
   the top's sign-off figures are those of the 923bf40 layout, where the tables ran on a walker's
   gated clock, so gate-level simulation, the RTL comparison, equivalence of the tables' clocks,
   power and IR stand open there (signoff/pending).
