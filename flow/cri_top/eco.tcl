@@ -6,8 +6,9 @@
 # (u_walk_gate.gated_clk): sign-off's equivalence check found their rclk and
 # wclk different from the synthesised netlist, and every bench run failed on
 # the final netlist. Here each table clock pin that is not on the ungated
-# tree of the clock port moves to the nearest leaf buffer that is, that is a
-# leaf whose input reaches the port through buffers alone.
+# tree of the clock port (driven by a buffer whose input reaches the port
+# through buffers alone) moves to the nearest leaf buffer that is. On a
+# database of ab4fa99 or later no pin moves.
 proc ungated_leaf {inst port_net} {
     set seen 0
     set current $inst
@@ -62,7 +63,10 @@ foreach inst [$block getInsts] {
                 set driver [$other getInst]
             }
         }
-        if {$driver ne "" && [lsearch -exact $leaves $driver] >= 0} {
+        # Already on the ungated tree: a leaf, or the table's own clock
+        # buffer that the clock tree stage adds since ab4fa99.
+        if {$driver ne "" && [string match BUF* [[$driver getMaster] getName]]
+            && [ungated_leaf $driver $port_net]} {
             continue
         }
         set box [$inst getBBox]
