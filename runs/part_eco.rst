@@ -198,8 +198,9 @@ antenna violation, 1 h 49 min of routing at 6 threads (the top's global routing 
 routes ran beside it), 9.3 GB at its peak; the stage took 6,978 s.
 
 The final stage on it (``PART_FINAL_FROM=8_eco``) read setup +51.2 ps and hold -3.7 ps in the
-flow. Sign-off on that layout, recorded in runs/signoff.csv at b20fd14's files: SIGNOFF OPEN, 25
-passed, slack and electrical open.
+flow. Sign-off on that layout (run on the files of f1f7af2 with the final stage built by
+``make cri_part-final PART_FINAL_FROM=8_eco``, which b20fd14 then made the default), recorded in
+runs/signoff.csv: SIGNOFF OPEN, 25 passed, slack and electrical open.
 
 =====================  =================  =================
 figure                 8_droute           8_eco (this run)
