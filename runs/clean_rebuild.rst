@@ -109,11 +109,11 @@ stage           result                                                          
                 top's global routing)
 ==============  =================================================================  =======
 
-Detailed routing on it (``make cri_top-droute``, 12 threads) started at the end of the session: its
+Detailed routing on it (``make cri_top-droute``, 12 threads) started once global routing passed: its
 first pass left 35,055 violations after 23 minutes (21.2 GB at its peak; 923bf40's run had 35,619
 after its first pass and routed clean after nine). It had not ended at this record's commit.
 
-``make signoff`` did not end this session: the top has no route on the fixed clock tree, so its
+``make signoff`` has not run through: the top has no route on the fixed clock tree, so its
 final stage, its sign-off, the top's own checks and flat timing did not run on a new layout. The
 top's figures in runs/signoff.csv remain those of the 923bf40 layout (runs/top_first_route.rst).
 

@@ -175,7 +175,7 @@ Fourth run: the whole block routed again along the old guides
 -------------------------------------------------------------
 
 flow/lib/eco.tcl of 96e11d4 with ``ECO_ROUTE=all`` (the partition's make target, 6 threads), on the
-detailed route that ``make signoff`` rebuilt from an empty build area in the same session
+detailed route that ``make signoff`` rebuilt from an empty build area
 (runs/clean_rebuild.rst). The repair is the third run's; then every wire, clock nets' included, is
 removed, the changed nets get guides from a new global route, and every other net gets its own old
 guides back, so that the detailed router draws the whole block again along the paths that the
