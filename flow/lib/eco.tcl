@@ -28,6 +28,10 @@
 #
 # Extraction in this session would rewrite the wires (see extract.tcl), so
 # the SPEF comes from a session of its own.
+#
+# ECO_FROM names the routed stage that the ECO reads (8_droute, or an
+# earlier ECO for a second round) and ECO_STAGE the stage that it writes
+# (8_eco by default); ECO_FROM's SPEF must have been extracted.
 source flow/lib/openroad.tcl
 # The thread count is pinned by make (ECO_THREADS), so that a run repeats.
 set_thread_count $::env(ECO_THREADS)
@@ -35,7 +39,12 @@ set eco_route [expr {[info exists ::env(ECO_ROUTE)] ? $::env(ECO_ROUTE) : "chang
 if {$eco_route ni {changed all}} {
     utl::error FLW 10 "ECO_ROUTE is $eco_route: changed or all"
 }
-load_stage 8_droute
+set eco_from [expr {[info exists ::env(ECO_FROM)] ? $::env(ECO_FROM) : "8_droute"}]
+set eco_stage [expr {[info exists ::env(ECO_STAGE)] ? $::env(ECO_STAGE) : "8_eco"}]
+if {$eco_from eq $eco_stage} {
+    utl::error FLW 12 "the ECO would overwrite the stage that it reads ($eco_from)"
+}
+load_stage $eco_from
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
 set ::clock_tree_built 1
@@ -60,7 +69,7 @@ proc slack_line {label} {
 
 # parasitics of the routed design, extracted in a session of their own
 foreach corner {slow fast} {
-    read_spef -corner $corner $build/8_droute.spef
+    read_spef -corner $corner $build/$eco_from.spef
 }
 puts [slack_line "before the ECO"]
 
@@ -120,6 +129,48 @@ if {[sta::worst_slack_cmd max] < $eco_setup_margin * 1e-12} {
 repair_timing -hold -hold_margin $eco_hold_margin -verbose
 puts [slack_line "after repair, before routing"]
 
+# Nets that still break the slew limit on their extracted wires. An ECO
+# that removed every wire gave some changed nets long detours from its global
+# route (runs/part_eco.rst, fourth run), which repair_design, judging wires
+# by their Steiner estimate, did not mend. With ECO_REROUTE_SLEW=1 these nets
+# count as changed: their wires go, and they get new guides from a global
+# route of the changed nets alone.
+set reroute_nets {}
+if {[info exists ::env(ECO_REROUTE_SLEW)] && $::env(ECO_REROUTE_SLEW)} {
+    set slew_report $build/$eco_stage.slew.rpt
+    file delete -force $slew_report
+    report_check_types -max_slew -violators -digits 4 > $slew_report
+    if {![file exists $slew_report]} {
+        utl::error FLW 13 "report_check_types wrote no slew report"
+    }
+    set report [open $slew_report]
+    set lines [split [read $report] \n]
+    close $report
+    set over 0
+    foreach line $lines {
+        if {![regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> pin_name]} {
+            continue
+        }
+        incr over
+        set pin [get_pins -quiet $pin_name]
+        if {![llength $pin]} {
+            set pin [get_ports -quiet $pin_name]
+        }
+        if {![llength $pin]} {
+            utl::error FLW 14 "slew report names $pin_name, which is no pin or port"
+        }
+        set net [get_nets -quiet -of_objects $pin]
+        if {[llength $net]} {
+            dict set reroute_nets [[sta::sta_to_db_net $net] getName] 1
+        }
+    }
+    if {$over != [sta::max_slew_violation_count]} {
+        utl::error FLW 15 "read $over slew violations from $slew_report, where sta counts\
+            [sta::max_slew_violation_count]"
+    }
+    puts "ECO: $over pins over the slew limit on [dict size $reroute_nets] nets, which are routed again"
+}
+
 # Old cells stay where they are; new and resized ones are legalised.
 foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -152,7 +203,8 @@ foreach net [$block getNets] {
         continue
     }
     set name [$net getName]
-    set changed [expr {![dict exists $old_pins $name] || [dict get $old_pins $name] ne [net_pins $net]}]
+    set changed [expr {![dict exists $old_pins $name] || [dict get $old_pins $name] ne [net_pins $net]
+        || [dict exists $reroute_nets $name]}]
     if {!$changed} {
         foreach iterm [$net getITerms] {
             if {[dict exists $changed_cells [[$iterm getInst] getName]]} {
@@ -192,7 +244,7 @@ foreach {layer share} $route_adjustments {
 }
 pin_access
 global_route -congestion_iterations 30 -allow_congestion -verbose \
-    -congestion_report_file $build/8_eco.congestion.rpt
+    -congestion_report_file $build/$eco_stage.congestion.rpt
 
 # The kept nets get their old guides back, which hold their wires.
 foreach net $kept_nets {
@@ -207,21 +259,23 @@ foreach net $kept_nets {
     }
 }
 
-detailed_route -output_drc $build/8_eco.drc.rpt -droute_end_iter 64 -verbose 1
+# a report from an earlier run must not be counted
+file delete -force $build/$eco_stage.drc.rpt
+detailed_route -output_drc $build/$eco_stage.drc.rpt -droute_end_iter 64 -verbose 1
 filler_placement {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R
     FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}
 global_connect
 check_placement -verbose
-set antenna_nets [check_antennas -report_file $build/8_eco.antenna.rpt]
+set antenna_nets [check_antennas -report_file $build/$eco_stage.antenna.rpt]
 
 set drc_count 0
-if {[file exists $build/8_eco.drc.rpt]} {
-    set drc [open $build/8_eco.drc.rpt]
+if {[file exists $build/$eco_stage.drc.rpt]} {
+    set drc [open $build/$eco_stage.drc.rpt]
     set drc_count [regexp -all -line {^violation type} [read $drc]]
     close $drc
 }
 puts "ECO route: $drc_count violations, $antenna_nets antenna nets"
-save_stage 8_eco
+save_stage $eco_stage
 if {$drc_count} {
-    utl::error FLW 6 "the ECO's routing left $drc_count violations ($build/8_eco.drc.rpt)"
+    utl::error FLW 6 "the ECO's routing left $drc_count violations ($build/$eco_stage.drc.rpt)"
 }
