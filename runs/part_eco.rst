@@ -227,3 +227,48 @@ a functional fault at any clock, where a slow edge costs timing that setup still
 (though delays read at such slews are less certain).
 Slew stays open; the next round repairs slew with the new wires extracted and routes only its own
 few changes, as the third run did for its changed nets.
+
+Fifth run: a second round on the first round's wires
+-----------------------------------------------------
+
+``make cri_part-eco2`` (flow/lib/eco.tcl with ``ECO_FROM=8_eco``, ``ECO_STAGE=8_eco2``,
+``ECO_ROUTE=changed`` and ``ECO_REROUTE_SLEW=1``, 4 threads beside the top's detailed route) reads
+the fourth run's routed block and its extraction. The step that ``ECO_REROUTE_SLEW`` adds reads
+``report_check_types -max_slew -violators`` after the repair and counts every net that still breaks
+the limit as changed, so that its wires go and it gets a new guide. On 8_eco the 119 pins over the
+limit lay on 18 nets, all of them nets that the fourth run had given new guides: ``_07927_``
+(driver at x 80 um, loads at x 34 to 80 um, y 7 to 11 um) had guides over 47 x 5 um on 8_droute and
+over 72 x 50 um on 8_eco, and its wire capacitance went from 14.8 to 45.0 fF. The full global
+route of the fourth run had needed 12 extra iterations to clear its overflow, and drew those nets
+far round the crowded bottom rows.
+
+=====================================  ===========  ===========  ==============
+state (flow, extracted wires)          setup WNS    hold WNS     slew misses
+=====================================  ===========  ===========  ==============
+8_eco, extracted                       +51.2 ps     -3.7 ps      119
+after repair_design                    +51.4 ps     -3.7 ps      69
+after hold repair                      +51.4 ps     +15.0 ps     69
+=====================================  ===========  ===========  ==============
+
+repair_design found 71 nets, resized 6 cells and added 22 buffers, but left 69 pins over the limit:
+it judges a net by its Steiner estimate, on which a detoured net looks short. Hold repair met 37
+endpoints with 42 buffers. The 69 pins lay on 13 nets, which were routed again. 70 cells were new,
+resized or moved; 156 nets got new guides and 17,092 kept their wires and guides. Global routing of
+the changed nets alone (8,931 um, one overflow on M2, 5.9% of M2 left to them by the kept wires)
+and detailed routing: 3,009, 810, 748, 12 and 0 violations after five passes, no antenna violation,
+1 h 37 min of routing at 4 threads, 8.5 GB at its peak; the stage took 6,437 s. Wire: 182,054 um
+(180,898 um before).
+
+The final stage on it read setup +48.5 ps and hold +14.8 ps in the flow. Sign-off (files of 77374ef
+with the pending rows of the commit after it, recorded in runs/signoff.csv; SIGNOFF OPEN, 26 passed): hold passes at every corner in both modes (SS +33.7 ps, TT
++22.2 ps, FF +14.8 ps), setup +48.5 ps at SS, and 77 pins over the slew limit at SS (worst 0.605 ns
+at ``_20415_/A2``), 65 at TT and at FF. 16,690 cells, utilisation 56.4%, 24.4 mW, IR drop 0.60%,
+clock latency 287 ps and skew 83 ps at SS.
+
+The slew misses that remain are on the nets that this round routed: ``net4515``, one load 32 um
+from its buffer, got a guide that runs west to the partition's edge, up 47 um, east across the
+block and back down (about 250 um), since the global route of the changed nets alone sees the kept
+wires as used capacity and the rows at the bottom of the block as full; ``_07927_`` came out at
+46.1 fF again. The global router, not the detailed router, draws the detours. The form to try next
+gives the few changed nets guides over their own pins' box on every layer, so that the detailed
+router finds its way between the kept wires, moving them within their own guides.

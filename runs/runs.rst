@@ -280,3 +280,12 @@ before the top level. A dash is a figure that the stage does not produce.
      - 0
      - -
      - 5,464 hold buffers at the tree (setup -2.6 ps there)
+   * - cri_part, second ECO round, slew nets routed again (Partition: fifth run)
+     - 77374ef
+     - 8_eco2, 9_final, sign-off recorded
+     - +48.5
+     - 0
+     - +14.8
+     - 1
+     - 0
+     - 16,690 cells, 56.4%; 77 slew pins at SS (worst 0.605 ns)
