@@ -350,13 +350,15 @@ def check_outline(check, block, dbu, target, top_supply):
                     intruders.add(net.getName())
         wire = net.getWire()
         if wire is not None and not net.isSpecial():
-            shapes = odb.dbWireShapeItr()
-            shapes.begin(wire)
-            shape = odb.dbShape()
-            while shapes.next(shape):
-                if overlaps(box_um(shape, dbu), notch):
-                    intruders.add(net.getName())
-                    break
+            paths = odb.dbWirePathItr()
+            paths.begin(wire)
+            path = odb.dbWirePath()
+            while net.getName() not in intruders and paths.getNextPath(path):
+                path_shape = odb.dbWirePathShape()
+                while paths.getNextShape(path_shape):
+                    if overlaps(box_um(path_shape.shape, dbu), notch):
+                        intruders.add(net.getName())
+                        break
     check.expect(not intruders, f"{len(intruders)} nets have shapes in the notch, such as {sorted(intruders)[:3]}")
 
     # No row or cell of ours lies over a partition or in its keep-out.

@@ -87,6 +87,16 @@ foreach inst [$block getInsts] {
         break
     }
 }
+# a signal wire across the notch, on a net of its own
+set probe [odb::dbNet_create $block notch_probe]
+set wire [odb::dbWire_create $probe]
+set encoder [odb::dbWireEncoder]
+$encoder begin $wire
+$encoder newPath [[[$block getDataBase] getTech] findLayer M3] ROUTED
+$encoder addPoint [expr {195 * $dbu}] [expr {100 * $dbu}]
+$encoder addPoint [expr {205 * $dbu}] [expr {100 * $dbu}]
+$encoder end
+puts "drew a wire of notch_probe across the notch"
 foreach obstruction [$block getObstructions] {
     if {[[[$obstruction getBBox] getTechLayer] getName] eq "M5"} {
         odb::dbObstruction_destroy $obstruction
@@ -137,6 +147,7 @@ TCL
     expect "u_spine.u_desc_table.u_table_b.u_macro: 206 of 206 signal pins are off the M4 tracks"
     expect "1 cells in the notch"
     expect "the notch is not obstructed on ['M5']"
+    expect "nets have shapes in the notch, such as ['notch_probe']"
     expect "ports are not on the west edge within"
     expect "such as desc_valid on the east edge"
     expect "u_part_se/scan_out[3] reaches [], not scan_out[15]"
