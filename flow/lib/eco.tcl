@@ -39,6 +39,9 @@ set eco_route [expr {[info exists ::env(ECO_ROUTE)] ? $::env(ECO_ROUTE) : "chang
 if {$eco_route ni {changed all}} {
     utl::error FLW 10 "ECO_ROUTE is $eco_route: changed or all"
 }
+if {[info exists ::env(ECO_GUIDES)] && $::env(ECO_GUIDES) ni {route bbox}} {
+    utl::error FLW 16 "ECO_GUIDES is $::env(ECO_GUIDES): route or bbox"
+}
 set eco_from [expr {[info exists ::env(ECO_FROM)] ? $::env(ECO_FROM) : "8_droute"}]
 set eco_stage [expr {[info exists ::env(ECO_STAGE)] ? $::env(ECO_STAGE) : "8_eco"}]
 if {$eco_from eq $eco_stage} {
@@ -245,6 +248,45 @@ foreach {layer share} $route_adjustments {
 pin_access
 global_route -congestion_iterations 30 -allow_congestion -verbose \
     -congestion_report_file $build/$eco_stage.congestion.rpt
+
+# With ECO_GUIDES=bbox the changed nets' guides from that global route are
+# replaced by one box over each net's pins (and 1.14 um round them) on every
+# layer from M1 to M6 (the partition's layers; the top's would need M7). Routed among the kept wires, the global route drew
+# some of the few changed nets far round the crowded rows (about 250 um for
+# a span of 32 um: runs/part_eco.rst, fifth run); inside the box the
+# detailed router finds its own way, moving kept wires within their guides.
+if {[info exists ::env(ECO_GUIDES)] && $::env(ECO_GUIDES) eq "bbox"} {
+    set pad 1140
+    set die [$block getDieArea]
+    set layers {}
+    foreach name {M1 M2 M3 M4 M5 M6} { lappend layers [$tech findLayer $name] }
+    set nbox 0
+    foreach net $changed_nets {
+        set x0 1e12; set y0 1e12; set x1 -1e12; set y1 -1e12
+        foreach it [$net getITerms] {
+            set b [$it getBBox]
+            set x0 [expr {min($x0,[$b xMin])}]; set y0 [expr {min($y0,[$b yMin])}]
+            set x1 [expr {max($x1,[$b xMax])}]; set y1 [expr {max($y1,[$b yMax])}]
+        }
+        foreach bt [$net getBTerms] {
+            set b [$bt getBBox]
+            set x0 [expr {min($x0,[$b xMin])}]; set y0 [expr {min($y0,[$b yMin])}]
+            set x1 [expr {max($x1,[$b xMax])}]; set y1 [expr {max($y1,[$b yMax])}]
+        }
+        if {$x0 > $x1} continue
+        set x0 [expr {max([$die xMin], int($x0) - $pad)}]; set y0 [expr {max([$die yMin], int($y0) - $pad)}]
+        set x1 [expr {min([$die xMax], int($x1) + $pad)}]; set y1 [expr {min([$die yMax], int($y1) + $pad)}]
+        $net clearGuides
+        for {set i 0} {$i < [llength $layers]} {incr i} {
+            set layer [lindex $layers $i]
+            set up [lindex $layers [expr {min($i + 1, [llength $layers] - 1)}]]
+            set g [odb::dbGuide_create $net $layer $up [odb::new_Rect $x0 $y0 $x1 $y1] 0]
+            $g setIsConnectedToTerm 1
+            incr nbox
+        }
+    }
+    puts "ECO: $nbox box guides for [llength $changed_nets] changed nets"
+}
 
 # The kept nets get their old guides back, which hold their wires.
 foreach net $kept_nets {
