@@ -111,11 +111,13 @@ stage           result                                                          
 
 Detailed routing on it (``make cri_top-droute``, 12 threads) started once global routing passed: its
 first pass left 35,055 violations after 23 minutes (21.2 GB at its peak; 923bf40's run had 35,619
-after its first pass and routed clean after nine). It had not ended at this record's commit.
+after its first pass and routed clean after nine). It ended with one violation after 64 passes
+(runs/top_second_route.rst).
 
 ``make signoff`` has not run through: the top has no route on the fixed clock tree, so its
 final stage, its sign-off, the top's own checks and flat timing did not run on a new layout. The
-top's figures in runs/signoff.csv remain those of the 923bf40 layout (runs/top_first_route.rst).
+top's figures in runs/signoff.csv remained those of the 923bf40 layout (runs/top_first_route.rst)
+until the route, sign-off and flat timing of runs/top_second_route.rst.
 
 The own checks that need only the partition or the sources passed on this build: the reset check in
 Icarus and its bad-input test, every bench run (``make sim``) and the targets check with its

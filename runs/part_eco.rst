@@ -269,6 +269,27 @@ The slew misses that remain are on the nets that this round routed: ``net4515``,
 from its buffer, got a guide that runs west to the partition's edge, up 47 um, east across the
 block and back down (about 250 um), since the global route of the changed nets alone sees the kept
 wires as used capacity and the rows at the bottom of the block as full; ``_07927_`` came out at
-46.1 fF again. The global router, not the detailed router, draws the detours. The form to try next
+46.1 fF again (264.7 um of wire). The global router, not the detailed router, draws the detours. The form to try next
 gives the few changed nets guides over their own pins' box on every layer, so that the detailed
 router finds its way between the kept wires, moving them within their own guides.
+
+Sixth run: changed nets on guides over their own pins
+-----------------------------------------------------
+
+flow/lib/eco.tcl with ``ECO_GUIDES=bbox``: after the global route, each changed net's guides are
+replaced by one box over its pins, 1.14 um wider on each side, on every layer from M1 to M6, so
+that the detailed router, not the global router, finds the path between the kept wires. The run
+(``ECO_FROM=8_eco2``, ``ECO_STAGE=8_eco3``, ``ECO_ROUTE=changed``, ``ECO_REROUTE_SLEW=1``, 4
+threads, beside the top's sign-off) was made in a scratch build folder on a copy of 8_eco2, with
+the script that ``make cri_part-eco3`` runs except for its comments and the check of the
+variable's value; its database and logs were then moved into the build folder.
+
+On the second round's extracted wires (77 slew misses, setup +48.5 ps, hold +14.8 ps),
+repair_design found 54 nets, resized one cell and added 6 buffers (50 misses left on its estimate),
+and hold repair added 3 buffers. The 50 pins lay on 10 nets, routed again; 10 cells were new or
+resized and 29 nets got box guides (174 boxes), 17,228 kept their wires and guides. Detailed routing:
+1,029, 475, 419, 4 and 0 violations after five passes, no antenna violation, 1 h 25 min at 4
+threads, 8.9 GB at its peak. Wire: 179,872 um (182,054 um before).
+
+Extracted in a session of its own and timed in the flow: setup +50.1 ps, hold +14.8 ps, and no pin
+over the slew limit.

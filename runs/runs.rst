@@ -289,3 +289,21 @@ before the top level. A dash is a figure that the stage does not produce.
      - 1
      - 0
      - 16,690 cells, 56.4%; 77 slew pins at SS (worst 0.605 ns)
+   * - cri_top, detailed route on the tables' own clock buffers (Top: second route)
+     - ab4fa99
+     - 8_droute, one violation left after 64 passes
+     - -50.9
+     - -2,833
+     - -30.3
+     - 0
+     - 1
+     - 50,849 cells, 519,954 um of wire (flow's final report)
+   * - cri_top, final stage, sign-off and flat timing on that route (Top: second route)
+     - ab4fa99 layout, 77374ef partition
+     - 9_final, sign-off recorded, flat timing
+     - -50.9
+     - -2,856
+     - -25.1
+     - 0
+     - 1
+     - gatesim, equiv, rtl, power pass; lvs 5 shorts at the partitions' west margins

@@ -23,15 +23,16 @@ cri_top,bench_cycles,2926
 cri_top,bench_lane_fill_rate,3.986
 cri_top,bench_sector_rate,3.996
 cri_top,bench_two_descriptor_rate,1
-cri_top,cell_area_um2,7239.49
+cri_top,cell_area_um2,7193.06
 cri_top,core_area_um2,43922.5
 cri_top,die_area_um2,44811.9
 cri_top,excepted_endpoints,1176
 cri_top,exceptions,14
-cri_top,hold_slack_ns,-0.044412
+cri_top,hold_slack_ns,-0.0251
 cri_top,max_delays_ns,1.25
 cri_top,period_ns,1.25
-cri_top,setup_slack_ns,-0.051079
+cri_top,power_mw,116.772
+cri_top,setup_slack_ns,-0.050914
 cri_top,synth_cells,43633
 cri_top,timed_endpoints,32236
-cri_top,wire_length_um,538978
+cri_top,wire_length_um,519954

@@ -11,19 +11,16 @@ doc/interface.rst.
 ![cri_part routed: every row filled, the four queue macros and the M5 and M6 straps](runs/cri_part_route.png)
 
 The design is not signed off. Both levels have been routed to GDS and have a full sign-off verdict in
-both modes. The partition reads SIGNOFF OPEN with 25 checks passing: its final stage now reads the
-ECO that routes the whole block again along its old guides, which left one hold miss (-3.7 ps at
-FF, from 130) and 119 slew misses (runs/part_eco.rst, fourth run). ``make signoff`` ran from an
-empty build area (runs/clean_rebuild.rst): the partition rebuilt to its sign-off, but the top, on
-the clock tree fix of 3b793da (descriptor tables on the ungated register tree), did not get past
-global routing in good shape: its first route congested at table A's edge, and once that was
-cleared (half of M2 kept) the setup repair's changes came back 256 ps worse after the route update,
-through hold-buffer chains at the west-edge inputs detouring round table A. With each table clocked
-two buffer stages early from its own clock buffer (ab4fa99), global routing passed with setup
-0.0 ps; its detailed route had not ended at this commit. The top's layout,
-sign-off and flat timing figures below are therefore still those of the 923bf40 layout, on which
-the descriptor tables ran on a walker's gated clock; signoff/pending lists every miss with its
-figure. The RTL is frozen at d3a516c. The figures below come from the commits named in each row;
+both modes. The partition reads SIGNOFF OPEN with 26 checks passing: its final stage reads a second
+ECO round (77374ef) on the first one's wires, after which hold passes at every corner (+14.8 ps at
+FF) and 77 pins still break the slew limit (runs/part_eco.rst, fifth run). The top was rebuilt from
+an empty build area on the clock tree of ab4fa99 (each descriptor table clocked by its own buffer
+early in the ungated register tree) and routed (runs/top_second_route.rst): gate-level simulation,
+equivalence, the RTL comparison and power now pass there, and its sign-off reads SIGNOFF OPEN with 21 checks passing; the
+top misses setup by 50.9 ps and hold by 25.1 ps (no ECO has run on the routed top yet), and its LVS
+finds five shorts where the top's wires cross the partitions' west margins, into which the
+partition's ECO rounds routed some of its nets. signoff/pending lists every miss with its figure.
+The RTL is frozen at d3a516c. The figures below come from the commits named in each row;
 runs/runs.rst lists every run.
 
 ![cri_top routed: the four partitions (orange), the spine's cells in the corridor with the two descriptor tables, the empty notch, and the M8 and M9 mesh](runs/cri_top_route.png)
@@ -39,15 +36,15 @@ runs/runs.rst lists every run.
 | lane fill, 2- and 3-sector rows at stride 17 | at least 3.96 a cycle | 3.986 | sign-off bench, b5110c9 |
 | coverage, lines and branches | 90% each | top 100% and 98.3%, partition 100% and 100% | doc/verification.rst, 3cc9d73 with the bench change of aa718f2 |
 | mutants caught | 85% of 30, 70% of 20 in control | partition 30 of 30 and 20 of 20; top 29 of 30 and 20 of 20 | sign-off's mutation check, 74a1d77 |
-| core clock, partition | 1.25 ns at SS with OCV | setup +51.2 ps routed; hold -3.7 ps at FF, one endpoint (open) | partition sign-off, runs/part_eco.rst, b20fd14 |
-| core clock, top | as above | routed: setup -51.1 ps at SS, hold -44.4 ps at FF (open) | top sign-off and runs/top_first_route.rst, layout of 923bf40's flow |
-| partition utilisation with macros | 52% | 56.3% routed after the ECO (51.1% placed); the floorplan check fails on it | partition sign-off and make check-floorplan-part-final, b20fd14 |
-| SLVT share of cells | at most 32% | partition 16.2% routed (2,692 of 16,626), top 15.7% routed (8,027 of 51,164) | make check-slvt-part, b20fd14; runs/top_first_route.rst, 923bf40's flow |
-| partition cells | about 20,000 | 16,626 placed after the ECO (13,114 synthesised) | partition sign-off, b20fd14 |
+| core clock, partition | 1.25 ns at SS with OCV | setup +48.5 ps routed; hold met at every corner (+14.8 ps at FF) | partition sign-off, runs/part_eco.rst (fifth run), 77374ef |
+| core clock, top | as above | routed: setup -50.9 ps at SS, hold -25.1 ps at FF (open; no ECO on the routed top yet) | top sign-off, runs/top_second_route.rst, layout of ab4fa99 with the partition of 77374ef |
+| partition utilisation with macros | 52% | 56.4% routed after two ECO rounds (51.1% placed); the floorplan check fails on it | partition sign-off and make check-floorplan-part-final, 77374ef |
+| SLVT share of cells | at most 32% | partition 16.2% routed (2,701 of 16,690), top 15.8% routed (8,031 of 50,843) | make check-slvt-part and check-slvt-top on the final databases, 77374ef and ab4fa99's layout |
+| partition cells | about 20,000 | 16,690 placed after two ECO rounds (13,114 synthesised) | partition sign-off, 77374ef |
 | spine cells | about 14,000 (ceiling 42,000 synthesised) | 43,639 synthesised with the descriptor macros | runs/top_first_route.rst, 15da23e |
-| static IR drop, partition | 1.0% | 0.60% | partition sign-off, b20fd14 |
-| static IR drop, top | 2.0% | 1.59% VDD, 1.89% VSS (estimate, not sign-off) | runs/top_ir_study.rst, 382d9a3 |
-| top channels | at most 12 um | 9.936 um widest | cri_top-check-floorplan, 90eaa3d |
+| static IR drop, partition | 1.0% | 0.60% | partition sign-off, 77374ef |
+| static IR drop, top | 2.0% | 2.04% VDD, 2.40% VSS on the workload (open; worst inside the partitions) | top sign-off, runs/top_second_route.rst, ab4fa99's layout |
+| top channels | at most 12 um | 9.936 um widest | cri_top-check-floorplan on the routed top, bb1cbf8 |
 
 The partition is smaller and the spine larger than the customer's estimates, with NSLOTS at its
 planned 32. The spine holds the sector generator, whose lane fill and production capacity (needed
@@ -64,40 +61,44 @@ that every layout here is built from); the self-checking bench (twelve runs, all
 and coverage in CI; the partition's mutants are all caught since 74a1d77); the partition from RTL
 to GDS (four scan chains of 509 flops, the queue macros' clocks on the register tree, M2 to M6,
 filler in every row, views per corner in sessions of their own), rebuilt by ``make signoff`` from an
-empty build area, with its ECO; the partition's sign-off, every check but two passing; the top to GDS (detailed routing clean after nine passes) with its first
-full sign-off, every layout check passing; flat timing of the four instances in both modes at SS
-and FF, with each port group's flat slacks in the port budget table; the project's own checks, each
-seen to fail on a bad input: the four-state reset check in Icarus, the scan shift simulation
-through the partition's four chains and the top's 20 chains, the SLVT share, the floorplan checks
-of both levels (macro pins on their layer's tracks among them), and the targets that sign-off does not judge (scripts/check_targets.py). CI
-(.ci/run) runs the bench, coverage and mutants through sign-off, the partition through global
-placement with its early sign-off, the top's early sign-off, the scan flush, the reset check, the
-targets and SLVT checks and their bad-input tests. It passed in 2,691 s on e4d621b.
+empty build area, and its two ECO rounds (make cri_part-eco, cri_part-eco2); the partition's sign-off, every check but one (slew)
+passing; the top to GDS on the tables' own clock buffers (ab4fa99) with its full sign-off, in which
+gate-level simulation, equivalence, the RTL comparison, power, drc, placement and grid pass; flat
+timing of the four instances in both modes at SS and FF, with each port group's flat slacks in the
+port budget table; the project's own checks, each seen to fail on a bad input: the four-state reset
+check in Icarus, the scan shift simulation through the partition's four chains and the top's 20
+chains, the SLVT share, the floorplan checks of both levels (macro pins on their layer's tracks
+among them, and wires in the notch), and the targets that sign-off does not judge
+(scripts/check_targets.py). CI (.ci/run) runs the bench, coverage and mutants through sign-off, the
+partition through global placement with its early sign-off, the top's early sign-off, the scan
+flush, the reset check, the targets and SLVT checks and their bad-input tests. It passed in
+2,977 s on 43f6ad2.
 
 Open, in the order of the next work:
 
-- The top on the fixed clock tree: rebuilt from an empty build area, the top's global routing met
-  congestion at table A (runs/clean_rebuild.rst). ab4fa99 clocks each descriptor table two buffer
-  stages before its registers, as the partition clocks its queue macros: the clock tree stage then
-  put 180 hold buffers at the tables' inputs instead of 462 (5,464 in all instead of 6,298), with
-  setup -2.6 ps instead of -22.9 ps, and global routing then passed with no congested edge, setup
-  0.0 ps and hold -33.5 ps (hold is not repaired there). Its detailed route (about 3 hours at 12
-  threads), final stage, sign-off with --record and flat timing come next. Until then
-  the top's sign-off figures are those of the 923bf40 layout, where the tables ran on a walker's
-  gated clock, so gate-level simulation, the RTL comparison, equivalence of the tables' clocks,
-  power and IR stand open there (signoff/pending).
-- The top's timing on a routed database (923bf40 layout: setup -51.1 ps at SS, hold -44.4 ps at
-  FF, clock slew 101 ps at TT with the register tree's routed nets detouring, 237 slew pins at SS).
-  The partition's ECO form that routes the whole block again along its old guides is the one to
-  try at the top.
-- Partition slew: 119 pins over 0.32 ns at SS after the ECO (worst 0.621 ns), and one hold miss at
-  FF (-3.7 ps, a scan path), both in signoff/pending (runs/part_eco.rst, fourth run).
-- Partition utilisation: 56.3% after the ECO against the 52% target; the project's floorplan check
-  fails on the final database (its limit is 3 points).
-- In flat timing the partitions' credit inputs missed hold by 22 to 34 ps in every instance (923bf40
-  layout; Port budgets).
+- LVS at the top: five shorts where the top's wires cross the partitions' west die margin (between
+  the die edge and the core), into which the partition's two ECO rounds routed 38 of its own nets
+  (none on its detailed route); the partition's final LEF therefore no longer matches the early one
+  that the top was built on (sign-off's macros check). The partition's ECO is to keep its wires in
+  the core, so that its final abstract matches the early one and the top's route stands
+  (runs/top_second_route.rst).
+- The top's timing on its routed database (no ECO has run there): setup -50.9 ps at SS (the
+  sector generator's walker entries), hold -25.1 ps at FF (scan SI paths into the intake queue's
+  gated entries), clock slew 79.5 ps at TT on 14 pins, 166 slew pins at SS, and the one short
+  that the detailed route left on M6 at u_part_nw. The top's ECO in ``changed`` form took over 20
+  minutes for a third of its first pass on the 923bf40 layout (runs/top_first_route.rst).
+- Static IR drop at the top: 2.04% VDD and 2.40% VSS on the workload against 2%, worst inside two
+  partitions; not analysed.
+- Partition slew: 77 pins over 0.32 ns at SS after the second ECO round (worst 0.605 ns), on nets
+  whose new global routes detour (one of them 265 um of wire for a span of about 50 um); the next
+  form gives changed nets guides over their own pins' box (runs/part_eco.rst, fifth run).
+- Partition utilisation: 56.4% after two ECO rounds against the 52% target; the project's
+  floorplan check fails on the final database (its limit is 3 points).
+- In flat timing the partitions' credit inputs miss hold by 6.3 ps (NE) and 0.8 ps (SE), and busy
+  and status by 4.8 ps (NW) (Port budgets).
 - ``make signoff`` ran from an empty build area and stopped at the top's global routing
-  (runs/clean_rebuild.rst); it has not yet run through.
+  (runs/clean_rebuild.rst); since then each of its stages has run from the committed files, but not
+  in one run through.
 - Detailed routing of the partition at 6 threads did not repeat b5110c9's violation counts on the
   same global routes, so routed figures move by a few ps from build to build.
 
@@ -108,7 +109,8 @@ Open, in the order of the next work:
 | `make sim` | every bench run in Verilator (`make sim-workload` for one) |
 | `make model` | the Murphi models (needs Debian's rumur; outside CI) |
 | `make cri_part-final` | the partition from RTL to its routed database and GDS in build/cri_part |
-| `make cri_part-eco` | hold, slew and load repair on the routed partition, then the whole block routed again along its old guides (the final stage reads it) |
+| `make cri_part-eco` | hold, slew and load repair on the routed partition, then the whole block routed again along its old guides |
+| `make cri_part-eco2` | a second round on the first one's extracted wires, routing again only the nets that it changes and those still over the slew limit (the final stage reads it) |
 | `make cri_part-views` | the routed partition's LEF and Liberty, one session a corner |
 | `make cri_part-ci` | the partition through global placement, its floorplan check and early sign-off |
 | `make cri_top-groute` | the top from RTL to global routing in build/cri_top, on the partition's early views |
