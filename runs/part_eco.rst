@@ -293,3 +293,16 @@ threads, 8.9 GB at its peak. Wire: 179,872 um (182,054 um before).
 
 Extracted in a session of its own and timed in the flow: setup +50.1 ps, hold +14.8 ps, and no pin
 over the slew limit.
+
+The final stage on it read setup +50.1 ps and hold +14.8 ps in the flow. Sign-off on b410968's
+files: every slew and capacitance limit met at every corner in both modes (worst slew 0.307 ns at
+SS, at most 0.32), setup +50.1 ps at SS, hold +33.3 ps at SS, +22.4 ps at TT and +14.8 ps at FF;
+16,699 cells, utilisation 56.4%, 24.4 mW, IR drop 0.60%, 179,872 um of wire. The first run failed
+only on the pending slew row, which no longer matched a miss; with the row removed, the run
+recorded in runs/signoff.csv reads SIGNOFF PASS, 27 passed.
+
+Own checks on this final database: the scan flush through the four chains and the SLVT share
+(16.2%, 2,702 of 16,699 cells) pass; the floorplan check fails on utilisation (56.4% against 52%
+within 3 points). The partition still has wires west of its core: 35 of its own nets (without a
+port) reach into the die margin, kept from the first round, so its final LEF's obstructions still
+start at x = 0.085 um, not at the core's edge (runs/top_second_route.rst).

@@ -307,3 +307,12 @@ before the top level. A dash is a figure that the stage does not produce.
      - 0
      - 1
      - gatesim, equiv, rtl, power pass; lvs 5 shorts at the partitions' west margins
+   * - cri_part, third ECO round, changed nets on box guides (Partition: sixth run)
+     - b410968
+     - 8_eco3, 9_final, sign-off recorded
+     - +50.1
+     - 0
+     - +14.8
+     - 0
+     - 0
+     - 16,699 cells, 56.4%; no slew miss

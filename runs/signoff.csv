@@ -5,18 +5,18 @@ cri_part,bench_cycles,2926
 cri_part,bench_lane_fill_rate,3.986
 cri_part,bench_sector_rate,3.996
 cri_part,bench_two_descriptor_rate,1
-cri_part,cell_area_um2,2249.1
+cri_part,cell_area_um2,2249.9
 cri_part,core_area_um2,6055.95
 cri_part,die_area_um2,6409.13
 cri_part,excepted_endpoints,0
 cri_part,exceptions,2
-cri_part,hold_slack_ns,0.014812
+cri_part,hold_slack_ns,0.014754
 cri_part,period_ns,1.25
-cri_part,power_mw,24.387
-cri_part,setup_slack_ns,0.048512
+cri_part,power_mw,24.3846
+cri_part,setup_slack_ns,0.05009
 cri_part,synth_cells,13114
 cri_part,timed_endpoints,9690
-cri_part,wire_length_um,182055
+cri_part,wire_length_um,179872
 cri_top,bench_channel_rate,1
 cri_top,bench_credit_latency,4
 cri_top,bench_cycles,2926

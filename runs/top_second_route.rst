@@ -42,7 +42,7 @@ Sign-off
 ``signoff run signoff/cri_top.toml`` on this layout (both modes, every corner), first with the
 pending rows of 65e1d23 (SIGNOFF FAIL, 17 passed: the rows for gatesim, equiv, rtl and power no
 longer matched a miss, and three misses had no row), then recorded with the rows of this record's
-commit: SIGNOFF OPEN, 21 passed (1 h 0 min at 10 cores). What the layout changed against the 923bf40 layout (runs/top_first_route.rst):
+commit: SIGNOFF OPEN, 21 passed (34 minutes at 10 cores). What the layout changed against the 923bf40 layout (runs/top_first_route.rst):
 
 - gatesim, equiv, rtl and power now pass. Every bench run passes on the final netlist (with the
   tables on the ungated register tree); the final netlist equals the synthesised one at every

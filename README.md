@@ -11,16 +11,17 @@ doc/interface.rst.
 ![cri_part routed: every row filled, the four queue macros and the M5 and M6 straps](runs/cri_part_route.png)
 
 The design is not signed off. Both levels have been routed to GDS and have a full sign-off verdict in
-both modes. The partition reads SIGNOFF OPEN with 26 checks passing: its final stage reads a second
-ECO round (77374ef) on the first one's wires, after which hold passes at every corner (+14.8 ps at
-FF) and 77 pins still break the slew limit (runs/part_eco.rst, fifth run). The top was rebuilt from
-an empty build area on the clock tree of ab4fa99 (each descriptor table clocked by its own buffer
-early in the ungated register tree) and routed (runs/top_second_route.rst): gate-level simulation,
-equivalence, the RTL comparison and power now pass there, and its sign-off reads SIGNOFF OPEN with 21 checks passing; the
-top misses setup by 50.9 ps and hold by 25.1 ps (no ECO has run on the routed top yet), and its LVS
-finds five shorts where the top's wires cross the partitions' west margins, into which the
-partition's ECO rounds routed some of its nets. signoff/pending lists every miss with its figure.
-The RTL is frozen at d3a516c. The figures below come from the commits named in each row;
+both modes. The partition is signed off (SIGNOFF PASS, 27 checks passing): its final stage reads a third ECO round (b410968),
+which gave the nets that it changed guides over their own pins, after which every slew limit and
+hold are met at every corner (setup +50.1 ps, hold +14.8 ps at FF; runs/part_eco.rst, sixth run).
+The top was rebuilt from an empty build area on the clock tree of ab4fa99 (each descriptor table
+clocked by its own buffer early in the ungated register tree) and routed, with the partition of the
+second round (77374ef) inside it (runs/top_second_route.rst): gate-level simulation, equivalence,
+the RTL comparison and power now pass there, and its sign-off reads SIGNOFF OPEN with 21 checks
+passing. The top misses setup by 50.9 ps and hold by 25.1 ps (no ECO has run on the routed top
+yet), and its LVS finds five shorts where the top's wires cross the partitions' west margins, into
+which the partition's ECO rounds routed some of its nets. signoff/pending lists every miss with its
+figure. The RTL is frozen at d3a516c. The figures below come from the commits named in each row;
 runs/runs.rst lists every run.
 
 ![cri_top routed: the four partitions (orange), the spine's cells in the corridor with the two descriptor tables, the empty notch, and the M8 and M9 mesh](runs/cri_top_route.png)
@@ -36,13 +37,13 @@ runs/runs.rst lists every run.
 | lane fill, 2- and 3-sector rows at stride 17 | at least 3.96 a cycle | 3.986 | sign-off bench, b5110c9 |
 | coverage, lines and branches | 90% each | top 100% and 98.3%, partition 100% and 100% | doc/verification.rst, 3cc9d73 with the bench change of aa718f2 |
 | mutants caught | 85% of 30, 70% of 20 in control | partition 30 of 30 and 20 of 20; top 29 of 30 and 20 of 20 | sign-off's mutation check, 74a1d77 |
-| core clock, partition | 1.25 ns at SS with OCV | setup +48.5 ps routed; hold met at every corner (+14.8 ps at FF) | partition sign-off, runs/part_eco.rst (fifth run), 77374ef |
+| core clock, partition | 1.25 ns at SS with OCV | setup +50.1 ps routed; hold met at every corner (+14.8 ps at FF) | partition sign-off, runs/part_eco.rst (sixth run), b410968 |
 | core clock, top | as above | routed: setup -50.9 ps at SS, hold -25.1 ps at FF (open; no ECO on the routed top yet) | top sign-off, runs/top_second_route.rst, layout of ab4fa99 with the partition of 77374ef |
-| partition utilisation with macros | 52% | 56.4% routed after two ECO rounds (51.1% placed); the floorplan check fails on it | partition sign-off and make check-floorplan-part-final, 77374ef |
-| SLVT share of cells | at most 32% | partition 16.2% routed (2,701 of 16,690), top 15.8% routed (8,031 of 50,843) | make check-slvt-part and check-slvt-top on the final databases, 77374ef and ab4fa99's layout |
-| partition cells | about 20,000 | 16,690 placed after two ECO rounds (13,114 synthesised) | partition sign-off, 77374ef |
+| partition utilisation with macros | 52% | 56.4% routed after three ECO rounds (51.1% placed); the floorplan check fails on it | partition sign-off and make check-floorplan-part-final, b410968 |
+| SLVT share of cells | at most 32% | partition 16.2% routed (2,702 of 16,699), top 15.8% routed (8,031 of 50,843) | make check-slvt-part and check-slvt-top on the final databases, b410968 and ab4fa99's layout |
+| partition cells | about 20,000 | 16,699 placed after three ECO rounds (13,114 synthesised) | partition sign-off, b410968 |
 | spine cells | about 14,000 (ceiling 42,000 synthesised) | 43,639 synthesised with the descriptor macros | runs/top_first_route.rst, 15da23e |
-| static IR drop, partition | 1.0% | 0.60% | partition sign-off, 77374ef |
+| static IR drop, partition | 1.0% | 0.60% | partition sign-off, b410968 |
 | static IR drop, top | 2.0% | 2.04% VDD, 2.40% VSS on the workload (open; worst inside the partitions) | top sign-off, runs/top_second_route.rst, ab4fa99's layout |
 | top channels | at most 12 um | 9.936 um widest | cri_top-check-floorplan on the routed top, bb1cbf8 |
 
@@ -61,8 +62,8 @@ that every layout here is built from); the self-checking bench (twelve runs, all
 and coverage in CI; the partition's mutants are all caught since 74a1d77); the partition from RTL
 to GDS (four scan chains of 509 flops, the queue macros' clocks on the register tree, M2 to M6,
 filler in every row, views per corner in sessions of their own), rebuilt by ``make signoff`` from an
-empty build area, and its two ECO rounds (make cri_part-eco, cri_part-eco2); the partition's sign-off, every check but one (slew)
-passing; the top to GDS on the tables' own clock buffers (ab4fa99) with its full sign-off, in which
+empty build area, and its three ECO rounds (make cri_part-eco, cri_part-eco2, cri_part-eco3); the
+partition's sign-off (SIGNOFF PASS); the top to GDS on the tables' own clock buffers (ab4fa99) with its full sign-off, in which
 gate-level simulation, equivalence, the RTL comparison, power, drc, placement and grid pass; flat
 timing of the four instances in both modes at SS and FF, with each port group's flat slacks in the
 port budget table; the project's own checks, each seen to fail on a bad input: the four-state reset
@@ -77,11 +78,12 @@ flush, the reset check, the targets and SLVT checks and their bad-input tests. I
 Open, in the order of the next work:
 
 - LVS at the top: five shorts where the top's wires cross the partitions' west die margin (between
-  the die edge and the core), into which the partition's two ECO rounds routed 38 of its own nets
-  (none on its detailed route); the partition's final LEF therefore no longer matches the early one
-  that the top was built on (sign-off's macros check). The partition's ECO is to keep its wires in
-  the core, so that its final abstract matches the early one and the top's route stands
-  (runs/top_second_route.rst).
+  the die edge and the core), into which the partition's ECO rounds routed some of its own nets (35
+  on the third round's database, none on its detailed route); the partition's final LEF therefore
+  no longer matches the early one that the top was built on (sign-off's macros check). The
+  partition's ECO is to keep its wires in the core, so that its final abstract matches the early
+  one and the top's route stands (runs/top_second_route.rst). The top's final stage and sign-off
+  have not yet run on the third round's partition.
 - The top's timing on its routed database (no ECO has run there): setup -50.9 ps at SS (the
   sector generator's walker entries), hold -25.1 ps at FF (scan SI paths into the intake queue's
   gated entries), clock slew 79.5 ps at TT on 14 pins, 166 slew pins at SS, and the one short
@@ -89,9 +91,6 @@ Open, in the order of the next work:
   minutes for a third of its first pass on the 923bf40 layout (runs/top_first_route.rst).
 - Static IR drop at the top: 2.04% VDD and 2.40% VSS on the workload against 2%, worst inside two
   partitions; not analysed.
-- Partition slew: 77 pins over 0.32 ns at SS after the second ECO round (worst 0.605 ns), on nets
-  whose new global routes detour (one of them 265 um of wire for a span of about 50 um); the next
-  form gives changed nets guides over their own pins' box (runs/part_eco.rst, fifth run).
 - Partition utilisation: 56.4% after two ECO rounds against the 52% target; the project's
   floorplan check fails on the final database (its limit is 3 points).
 - In flat timing the partitions' credit inputs miss hold by 6.3 ps (NE) and 0.8 ps (SE), and busy
@@ -110,7 +109,8 @@ Open, in the order of the next work:
 | `make model` | the Murphi models (needs Debian's rumur; outside CI) |
 | `make cri_part-final` | the partition from RTL to its routed database and GDS in build/cri_part |
 | `make cri_part-eco` | hold, slew and load repair on the routed partition, then the whole block routed again along its old guides |
-| `make cri_part-eco2` | a second round on the first one's extracted wires, routing again only the nets that it changes and those still over the slew limit (the final stage reads it) |
+| `make cri_part-eco2` | a second round on the first one's extracted wires, routing again only the nets that it changes and those still over the slew limit |
+| `make cri_part-eco3` | a third round, the changed nets on guides over their own pins (the final stage reads it) |
 | `make cri_part-views` | the routed partition's LEF and Liberty, one session a corner |
 | `make cri_part-ci` | the partition through global placement, its floorplan check and early sign-off |
 | `make cri_top-groute` | the top from RTL to global routing in build/cri_top, on the partition's early views |
