@@ -232,8 +232,10 @@ Fifth run: a second round on the first round's wires
 -----------------------------------------------------
 
 The fourth run's database was kept: flow/lib/eco.tcl changed after it (here and for the sixth
-run) only in code that runs under variables that its recipe does not set, so its stage hash was
-written anew by make's hash rule instead of running the stage again.
+run) in ways that leave that run as it was (stage-name variables whose defaults are the old names,
+a DRC report from an earlier run deleted before routing, and steps that run only under variables
+that its recipe does not set), so its stage hash was written anew by make's hash rule instead of
+running the stage again.
 
 ``make cri_part-eco2`` (flow/lib/eco.tcl with ``ECO_FROM=8_eco``, ``ECO_STAGE=8_eco2``,
 ``ECO_ROUTE=changed`` and ``ECO_REROUTE_SLEW=1``, 4 threads beside the top's detailed route) reads
