@@ -36,6 +36,12 @@ PART_INPUTS_8_eco2 := $(PART)/8_eco.hash $(PART_COMMON) $(PART_SDC) flow/lib/ext
 # (runs/part_eco.rst, sixth run).
 PART_INPUTS_8_eco3 := $(PART)/8_eco2.hash $(PART_COMMON) $(PART_SDC) flow/lib/extract.tcl \
 	flow/lib/eco.tcl
+# A fourth round routes again, inside the core, the nets that the earlier
+# rounds drew into the die margins beside it, where the top has wires. Its
+# first run stalled at 296 violations along the west edge of the core
+# (runs/part_eco.rst, seventh run), so the final stage still reads the third.
+PART_INPUTS_8_eco4 := $(PART)/8_eco3.hash $(PART_COMMON) $(PART_SDC) flow/lib/extract.tcl \
+	flow/lib/eco.tcl
 # The routed stage that the final stage reads: the detailed route, or an ECO.
 PART_FINAL_FROM := 8_eco3
 PART_INPUTS_9_final := $(PART)/$(PART_FINAL_FROM).hash $(PART_COMMON) $(PART_SDC) flow/lib/final.tcl scripts/gds.sh
@@ -52,6 +58,7 @@ $(PART)/8_droute.hash: $(PART)/7_groute.hash
 $(PART)/8_eco.hash: $(PART)/8_droute.hash
 $(PART)/8_eco2.hash: $(PART)/8_eco.hash
 $(PART)/8_eco3.hash: $(PART)/8_eco2.hash
+$(PART)/8_eco4.hash: $(PART)/8_eco3.hash
 $(PART)/9_final.hash: $(PART)/$(PART_FINAL_FROM).hash
 $(PART)/views.hash: $(PART)/9_final.hash
 $(PART)/views_early.hash: $(PART)/7_groute.hash
@@ -110,6 +117,10 @@ $(PART)/8_eco3.odb: $(PART)/8_eco3.hash $(PART)/8_eco2.odb
 	$(call part_stage,8_extract3,STAGE=8_eco2 $(OPENROAD) flow/lib/extract.tcl)
 	$(call part_stage,8_eco3,ECO_THREADS=4 ECO_ROUTE=changed ECO_REROUTE_SLEW=1 ECO_GUIDES=bbox ECO_FROM=8_eco2 ECO_STAGE=8_eco3 $(OPENROAD) flow/lib/eco.tcl)
 
+$(PART)/8_eco4.odb: $(PART)/8_eco4.hash $(PART)/8_eco3.odb
+	$(call part_stage,8_extract4,STAGE=8_eco3 $(OPENROAD) flow/lib/extract.tcl)
+	$(call part_stage,8_eco4,ECO_THREADS=6 ECO_ROUTE=changed ECO_REROUTE_SLEW=1 ECO_GUIDES=bbox ECO_KEEP_CORE=1 ECO_FROM=8_eco3 ECO_STAGE=8_eco4 $(OPENROAD) flow/lib/eco.tcl)
+
 $(PART)/9_final.gds: $(PART)/9_final.hash $(PART)/$(PART_FINAL_FROM).odb
 	$(call part_stage,9_final,FROM=$(PART_FINAL_FROM) $(OPENROAD) flow/lib/final.tcl)
 	$(call part_stage,9_gds,scripts/gds.sh $(PART) cri_part)
@@ -129,7 +140,7 @@ $(PART)/views_early/cri_part.lef: $(PART)/views_early.hash $(PART)/7_groute.odb
 	$(call part_stage,views_early_typical,STAGE=7_groute CORNER=typical $(OPENROAD) flow/lib/views.tcl)
 
 .PHONY: cri_part-views-early cri_part-synth cri_part-floorplan cri_part-pdn cri_part-gplace cri_part-place cri_part-views \
-	cri_part-cts cri_part-groute cri_part-droute cri_part-eco cri_part-eco2 cri_part-eco3 cri_part-final
+	cri_part-cts cri_part-groute cri_part-droute cri_part-eco cri_part-eco2 cri_part-eco3 cri_part-eco4 cri_part-final
 cri_part-synth: $(PART)/1_synth.v
 cri_part-floorplan: $(PART)/2_floorplan.odb
 cri_part-pdn: $(PART)/3_pdn.odb
@@ -143,6 +154,7 @@ cri_part-droute: $(PART)/8_droute.odb
 cri_part-eco: $(PART)/8_eco.odb
 cri_part-eco2: $(PART)/8_eco2.odb
 cri_part-eco3: $(PART)/8_eco3.odb
+cri_part-eco4: $(PART)/8_eco4.odb
 cri_part-final: $(PART)/9_final.gds
 
 # port budgets

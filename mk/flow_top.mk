@@ -22,9 +22,12 @@ TOP_INPUTS_5_place := $(TOP)/4_gplace.hash $(TOP_COMMON) $(TOP_SDC) flow/lib/pla
 TOP_INPUTS_6_cts := $(TOP)/5_place.hash $(TOP_COMMON) $(TOP_SDC) flow/lib/cts.tcl flow/cri_top/clock.tcl
 TOP_INPUTS_7_groute := $(TOP)/6_cts.hash $(TOP_COMMON) $(TOP_SDC) flow/lib/groute.tcl flow/cri_top/groute.tcl
 TOP_INPUTS_8_droute := $(TOP)/7_groute.hash $(TOP_COMMON) flow/lib/droute.tcl
+# The ECO is timed on the routed partition's views, which sign-off reads.
 TOP_INPUTS_8_eco := $(TOP)/8_droute.hash $(TOP_COMMON) $(TOP_SDC) flow/lib/extract.tcl flow/lib/eco.tcl \
-	flow/cri_top/eco.tcl
+	flow/cri_top/eco.tcl $(PART)/views/cri_part_slow.lib $(PART)/views/cri_part_fast.lib
 # The routed stage that the final stage reads: the detailed route, or the ECO.
+# The ECO's first run had not ended when these figures were taken
+# (runs/top_eco.rst), so the final stage still reads the detailed route.
 TOP_FINAL_FROM := 8_droute
 TOP_INPUTS_9_final := $(TOP)/$(TOP_FINAL_FROM).hash $(TOP_COMMON) $(TOP_SDC) flow/lib/final.tcl scripts/gds.sh \
 	$(PART)/9_final.gds
@@ -78,10 +81,12 @@ $(TOP)/8_droute.odb: $(TOP)/8_droute.hash $(TOP)/7_groute.odb
 
 # Slew, load, setup and hold repair on the extracted routed top, then a
 # detailed route that keeps the wires of every net that did not change
-# (flow/lib/eco.tcl). Eight threads, so that a partition run fits beside it.
-$(TOP)/8_eco.odb: $(TOP)/8_eco.hash $(TOP)/8_droute.odb
+# (flow/lib/eco.tcl). The changed nets, those still over the slew limit and
+# those in the detailed route's violations get box guides (runs/top_eco.rst).
+$(TOP)/8_eco.odb: $(TOP)/8_eco.hash $(TOP)/8_droute.odb $(PART)/views/cri_part.lef
 	$(call top_stage,8_extract,STAGE=8_droute $(OPENROAD) flow/lib/extract.tcl)
-	$(call top_stage,8_eco,ECO_THREADS=8 $(OPENROAD) flow/lib/eco.tcl)
+	$(call top_stage,8_eco,ECO_THREADS=12 ECO_HOLD_MARGIN=8 ECO_ROUTE=changed ECO_REROUTE_SLEW=1 \
+		ECO_REROUTE_DRC=1 ECO_GUIDES=bbox ECO_BLOCK_VIEWS=$(PART)/views $(OPENROAD) flow/lib/eco.tcl)
 
 # The partitions' own layout goes into the top's GDS.
 $(TOP)/9_final.gds: $(TOP)/9_final.hash $(TOP)/$(TOP_FINAL_FROM).odb

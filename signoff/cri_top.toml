@@ -1,4 +1,5 @@
-include = "signoff/cri_top.limits.toml"
+# The supply's feed points are generated (scripts/bump_sources.py).
+include = ["signoff/cri_top.limits.toml", "signoff/cri_top.power.toml"]
 design = "signoff/designs/cri_top.json"
 
 # queue and descriptor macros, simulated by the project's own models
@@ -57,25 +58,6 @@ name = "cri_part"
 lef = "$part_views/cri_part.lef"
 gds = "build/cri_part/9_final.gds"
 lib = { slow = "$part_views/cri_part_slow.lib", typical = "$part_views/cri_part_typical.lib", fast = "$part_views/cri_part_fast.lib" }
-
-# The SM feeds the top through M9 bumps on two 40 um grids, VDD at
-# (20 + 40i, 20 + 40j) and VSS at (40 + 40i, 40 + 40j), none in the notch.
-# They follow the die that floorplan.tcl derives (222.48 x 201.42 um).
-[power]
-sources.VDD = [
-    ["M9", 20.0, 20.0], ["M9", 20.0, 60.0], ["M9", 20.0, 100.0], ["M9", 20.0, 140.0], ["M9", 20.0, 180.0],
-    ["M9", 60.0, 20.0], ["M9", 60.0, 60.0], ["M9", 60.0, 100.0], ["M9", 60.0, 140.0], ["M9", 60.0, 180.0],
-    ["M9", 100.0, 20.0], ["M9", 100.0, 60.0], ["M9", 100.0, 100.0], ["M9", 100.0, 140.0], ["M9", 100.0, 180.0],
-    ["M9", 140.0, 20.0], ["M9", 140.0, 60.0], ["M9", 140.0, 100.0], ["M9", 140.0, 140.0], ["M9", 140.0, 180.0],
-    ["M9", 180.0, 20.0], ["M9", 180.0, 60.0], ["M9", 180.0, 140.0], ["M9", 180.0, 180.0], ["M9", 220.0, 20.0],
-    ["M9", 220.0, 60.0], ["M9", 220.0, 140.0], ["M9", 220.0, 180.0],
-]
-sources.VSS = [
-    ["M9", 40.0, 40.0], ["M9", 40.0, 80.0], ["M9", 40.0, 120.0], ["M9", 40.0, 160.0], ["M9", 80.0, 40.0],
-    ["M9", 80.0, 80.0], ["M9", 80.0, 120.0], ["M9", 80.0, 160.0], ["M9", 120.0, 40.0], ["M9", 120.0, 80.0],
-    ["M9", 120.0, 120.0], ["M9", 120.0, 160.0], ["M9", 160.0, 40.0], ["M9", 160.0, 80.0], ["M9", 160.0, 120.0],
-    ["M9", 160.0, 160.0], ["M9", 200.0, 40.0], ["M9", 200.0, 160.0],
-]
 
 # resets, each through a two-flop synchroniser in the spine
 [[crossing]]

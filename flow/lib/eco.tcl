@@ -33,6 +33,14 @@
 # earlier ECO for a second round) and ECO_STAGE the stage that it writes
 # (8_eco by default); ECO_FROM's SPEF must have been extracted.
 source flow/lib/openroad.tcl
+
+# A level built on its blocks' early views is repaired on the routed blocks'
+# views, which sign-off reads: ECO_BLOCK_VIEWS names their folder.
+if {[info exists ::env(ECO_BLOCK_VIEWS)]} {
+    foreach name [dict keys $block_views] {
+        dict set block_views $name $::env(ECO_BLOCK_VIEWS)
+    }
+}
 # The thread count is pinned by make (ECO_THREADS), so that a run repeats.
 set_thread_count $::env(ECO_THREADS)
 set eco_route [expr {[info exists ::env(ECO_ROUTE)] ? $::env(ECO_ROUTE) : "changed"}]
@@ -59,10 +67,19 @@ read_constraints
 # inside a block reads a few ps worse in flat timing than alone, and setup
 # with a margin of 10 ps where it misses.
 set eco_hold_margin [expr {$hold_margin + 5}]
+# The top is the outermost level, where the flow's hold read as sign-off's
+# (-25.1 ps at FF on both); there ECO_HOLD_MARGIN sets a smaller margin,
+# since one of 15 ps drew 2,644 hold buffers (runs/top_eco.rst).
+if {[info exists ::env(ECO_HOLD_MARGIN)]} {
+    set eco_hold_margin $::env(ECO_HOLD_MARGIN)
+}
 set eco_setup_margin 10
 set eco_slew_margin 30
 # the global routing stage's layer shares
 set route_adjustments {M2 0.6 M3 0.3 M4 0.1 M5 0.1 M6 0.1 M7 0.1}
+lassign [split $signal_layers -] first_layer last_layer
+set first_layer [string range $first_layer 1 end]
+set last_layer [string range $last_layer 1 end]
 
 proc slack_line {label} {
     format "%s: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps, slew violations %d" $label \
@@ -174,6 +191,85 @@ if {[info exists ::env(ECO_REROUTE_SLEW)] && $::env(ECO_REROUTE_SLEW)} {
     puts "ECO: $over pins over the slew limit on [dict size $reroute_nets] nets, which are routed again"
 }
 
+# With ECO_REROUTE_DRC=1 the nets that the routed stage's DRC report names
+# count as changed, so that a violation the detailed router left (a short at
+# a block's pin on the routed top) is routed again from a box guide.
+if {[info exists ::env(ECO_REROUTE_DRC)] && $::env(ECO_REROUTE_DRC)} {
+    set drc_report $build/$eco_from.drc.rpt
+    if {![file exists $drc_report]} {
+        utl::error FLW 18 "ECO_REROUTE_DRC is set, but $drc_report does not exist"
+    }
+    set report [open $drc_report]
+    set text [read $report]
+    close $report
+    set drc_nets 0
+    # The report writes a name as the database keeps it, brackets escaped.
+    foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            utl::error FLW 19 "$drc_report names net $name, which does not exist"
+        }
+        if {![$net isSpecial] && ![dict exists $reroute_nets $name]} {
+            dict set reroute_nets $name 1
+            incr drc_nets
+        }
+    }
+    puts "ECO: [regexp -all -line {^violation type} $text] violations in $drc_report;\
+        $drc_nets of their nets are routed again"
+}
+
+# The partition's abstract obstructs, on every layer, the box round all of
+# its shapes, and the top is routed on the abstract of the globally routed
+# partition, whose shapes end at the core. Wires that an ECO round draws
+# into the die margin beside the core widen that box under the top's own
+# wires there (runs/part_eco.rst, seventh run). With ECO_KEEP_CORE=1 every
+# net with a wire point left or right of the core counts as changed, and
+# routing obstructions over both side margins keep its new wires inside
+# the core. The pins are on the north and south edges only.
+set margin_obstructions {}
+if {[info exists ::env(ECO_KEEP_CORE)] && $::env(ECO_KEEP_CORE)} {
+    set die [$block getDieArea]
+    set core [$block getCoreArea]
+    set margin_nets 0
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+            continue
+        }
+        set decoder [odb::dbWireDecoder]
+        $decoder begin [$net getWire]
+        while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+            if {$opcode != $odb::dbWireDecoder_POINT && $opcode != $odb::dbWireDecoder_POINT_EXT} {
+                continue
+            }
+            set x [lindex [$decoder getPoint] 0]
+            if {$x < [$core xMin] || $x > [$core xMax]} {
+                dict set reroute_nets [$net getName] 1
+                incr margin_nets
+                break
+            }
+        }
+    }
+    foreach bterm [$block getBTerms] {
+        foreach bpin [$bterm getBPins] {
+            set box [$bpin getBBox]
+            if {[$box xMin] < [$core xMin] || [$box xMax] > [$core xMax]} {
+                utl::error FLW 17 "pin [$bterm getName] lies in a side margin of the die"
+            }
+        }
+    }
+    foreach layer [$tech getLayers] {
+        if {[$layer getType] ne "ROUTING" || [$layer getRoutingLevel] > $last_layer} {
+            continue
+        }
+        lappend margin_obstructions [odb::dbObstruction_create $block $layer \
+            [$die xMin] [$die yMin] [$core xMin] [$die yMax]]
+        lappend margin_obstructions [odb::dbObstruction_create $block $layer \
+            [$core xMax] [$die yMin] [$die xMax] [$die yMax]]
+    }
+    puts "ECO: $margin_nets nets with wires in the side margins are routed again;\
+        [llength $margin_obstructions] margin obstructions"
+}
+
 # Old cells stay where they are; new and resized ones are legalised.
 foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -236,9 +332,6 @@ if {![llength $kept_nets]} {
 # gives the changed nets their guides. The ECO's cells sit where the flow's
 # repair left no room, so a little overflow may remain; the detailed router
 # then judges it.
-lassign [split $signal_layers -] first_layer last_layer
-set first_layer [string range $first_layer 1 end]
-set last_layer [string range $last_layer 1 end]
 foreach {layer share} $route_adjustments {
     set number [string range $layer 1 end]
     if {$number >= $first_layer && $number <= $last_layer} {
@@ -251,7 +344,7 @@ global_route -congestion_iterations 30 -allow_congestion -verbose \
 
 # With ECO_GUIDES=bbox the changed nets' guides from that global route are
 # replaced by one box over each net's pins (and 1.14 um round them) on every
-# layer from M1 to M6 (the partition's layers; the top's would need M7). Routed among the kept wires, the global route drew
+# layer from M1 to the level's top signal layer. Routed among the kept wires, the global route drew
 # some of the few changed nets far round the crowded rows (about 250 um for
 # a span of 32 um: runs/part_eco.rst, fifth run); inside the box the
 # detailed router finds its own way, moving kept wires within their guides.
@@ -259,7 +352,15 @@ if {[info exists ::env(ECO_GUIDES)] && $::env(ECO_GUIDES) eq "bbox"} {
     set pad 1140
     set die [$block getDieArea]
     set layers {}
-    foreach name {M1 M2 M3 M4 M5 M6} { lappend layers [$tech findLayer $name] }
+    for {set number 1} {$number <= $last_layer} {incr number} {
+        lappend layers [$tech findLayer M$number]
+    }
+    set x_min [$die xMin]
+    set x_max [$die xMax]
+    if {[llength $margin_obstructions]} {
+        set x_min [$core xMin]
+        set x_max [$core xMax]
+    }
     set nbox 0
     foreach net $changed_nets {
         set x0 1e12; set y0 1e12; set x1 -1e12; set y1 -1e12
@@ -274,8 +375,8 @@ if {[info exists ::env(ECO_GUIDES)] && $::env(ECO_GUIDES) eq "bbox"} {
             set x1 [expr {max($x1,[$b xMax])}]; set y1 [expr {max($y1,[$b yMax])}]
         }
         if {$x0 > $x1} continue
-        set x0 [expr {max([$die xMin], int($x0) - $pad)}]; set y0 [expr {max([$die yMin], int($y0) - $pad)}]
-        set x1 [expr {min([$die xMax], int($x1) + $pad)}]; set y1 [expr {min([$die yMax], int($y1) + $pad)}]
+        set x0 [expr {max($x_min, int($x0) - $pad)}]; set y0 [expr {max([$die yMin], int($y0) - $pad)}]
+        set x1 [expr {min($x_max, int($x1) + $pad)}]; set y1 [expr {min([$die yMax], int($y1) + $pad)}]
         $net clearGuides
         for {set i 0} {$i < [llength $layers]} {incr i} {
             set layer [lindex $layers $i]
@@ -304,6 +405,11 @@ foreach net $kept_nets {
 # a report from an earlier run must not be counted
 file delete -force $build/$eco_stage.drc.rpt
 detailed_route -output_drc $build/$eco_stage.drc.rpt -droute_end_iter 64 -verbose 1
+
+# the margin obstructions served the router only, and would widen the abstract
+foreach obstruction $margin_obstructions {
+    odb::dbObstruction_destroy $obstruction
+}
 filler_placement {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R
     FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}
 global_connect
