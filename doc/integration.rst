@@ -131,8 +131,9 @@ every layer in our layout, and our power mesh stops at its edges.
      - none
      - the notch
 
-Each channel's 66 pins (64 data, valid and credit) lie within its 28 um span. The supply is fed at
-M9 points on a 40 um grid, which stand in for the SM's bumps.
+Each channel's 66 pins (64 data, valid and credit) lie within its 28 um span. The supply is fed from
+the SM's bumps on a 40 um grid for each rail, each taken as a 16 um pad on the M9 straps of its rail
+(see the plan's power section).
 
 
 Port budgets

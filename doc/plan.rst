@@ -596,10 +596,17 @@ tied to the mesh. The mesh stops at the edges of the notch.
 
 Static IR drop is limited to 3% of the supply per rail, split as 1.0% inside a partition and 2.0% at
 the top, because the drops of the two levels add. At the 0.7 V typical supply at which the drop is
-checked, these are 7 mV and 14 mV. The top is fed at M9 points on a 40 um grid (x = 20 to 220 um and
-y = 20 to 140 um, less the point on the notch edge at (220, 100)), which stands in for the SM's
-bumps. No point of the die is more than 36 um from a feed, the worst being the corners of the north
-edge.
+checked, these are 7 mV and 14 mV.
+
+The top is fed from the SM's bumps, one 40 um grid for each rail, VDD at (20 + 40i, 20 + 40j) um
+and VSS at (40 + 40i, 40 + 40j) um from the die's corner. Every bump whose centre lies on the die
+and outside the notch counts, which gives 28 VDD and 23 VSS bumps. The M9 straps alternate between
+the rails every 4 um, so each bump lands on straps of its own rail. A bump's pad is taken as 16 um
+square, which leaves 4 um to the nearest pad of the other rail, and it joins every M9 strap of its
+rail whose centre line it covers (three straps). Sign-off is given the feed points along those
+straps under the pad, every 2 um (scripts/bump_sources.py writes them). A single point per bump
+would put the whole bump current into one strap at one via stack, and the drop next to that point
+would then be the model's and not the grid's.
 
 Each queue macro is taken as 1.0 mW and each table macro as 0.6 mW, 4.0 mW per partition and 1.2 mW
 in the spine. These are estimates from the abstract models. The cell power comes from the workload

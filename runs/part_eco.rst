@@ -312,3 +312,40 @@ Own checks on this final database: the scan flush through the four chains and th
 within 3 points). The partition still has wires west of its core: 35 of its own nets (without a
 port) reach into the die margin, kept from the first round, so its final LEF's obstructions still
 start at x = 0.085 um, not at the core's edge (runs/top_second_route.rst).
+
+Seventh run: the fourth round, wires kept inside the core (stopped)
+-------------------------------------------------------------------
+
+The partition's abstract obstructs, on every layer, the box round all of its shapes. On 8_droute
+no wire lies left or right of the core (x = 1.08 to 103.032 um), and the early LEF that the top is
+built on obstructs exactly that span. The ECO rounds drew 44 nets (8 of them port nets,
+``wr_data[0]`` among them) into the die margins, so the final LEF starts at x = 0.085 um, under the
+top's own wires there. flow/lib/eco.tcl with ``ECO_KEEP_CORE=1`` counts every net with a wire
+point outside the core's x span as changed, lays routing obstructions on M1 to M6 over both side
+margins (the pins are on the north and south edges only), clips the box guides to the core, and
+removes the obstructions before the database is written.
+
+On 8_eco3 (``make cri_part-eco4``, 6 threads): no repair was needed (setup +50.1 ps, hold +15.0 ps
+after one resize), 46 nets were changed and got 276 box guides. Detailed routing did not converge:
+
+::
+
+    [INFO DRT-0199]   Number of violations = 624.
+    [INFO DRT-0199]   Number of violations = 317.
+    [INFO DRT-0199]   Number of violations = 299.
+    [INFO DRT-0199]   Number of violations = 296.
+    ... 296 for twelve passes, then 2,136 ... 380, 2,065 ... 560, 3,288 at pass 33
+
+It was stopped at pass 34. A copy run to six passes in a scratch folder wrote the report: of the
+296 markers, 96 are M3 shorts, 30 M5 shorts, 24 M3 spacing and 29 end-of-line markers, all within
+3 um of the core's west edge, and 28 M3 shorts inside the core. The nets that the earlier rounds
+pushed into the margin have no room on M3 in the 2 um strip between the core's edge and the first
+port pins; the obstruction itself takes part in only 8 markers. The next form gives these nets
+boxes reaching further into the core, or routes them again together with their neighbours in
+that strip. The final stage therefore still reads the third round.
+
+Hand edits to the build area: flow/lib/eco.tcl gained ``ECO_KEEP_CORE``, ``ECO_REROUTE_DRC``,
+``ECO_BLOCK_VIEWS`` and ``ECO_HOLD_MARGIN``, each under a variable that the earlier rounds' recipes
+do not set, and the box guides now run from M1 to the level's top signal layer (M6 here, as
+before). The hashes of 8_eco, 8_eco2, 8_eco3, 9_final and the views were written again with
+make's own rule and their outputs touched, instead of rerunning the rounds.

@@ -316,3 +316,30 @@ before the top level. A dash is a figure that the stage does not produce.
      - 0
      - 0
      - 16,699 cells, 56.4%; no slew miss
+   * - cri_part, fourth ECO round, wires kept in the core (Partition: seventh run)
+     - 0dbcf29
+     - 8_eco4, stopped in detailed route
+     - +50.1
+     - 0
+     - +15.0
+     - 0
+     - 296
+     - not converged; final stays on 8_eco3
+   * - cri_top, static IR with bumps as 16 um pads (Top IR study)
+     - 0dbcf29
+     - sign-off ir on ab4fa99's routed top
+     - -
+     - -
+     - -
+     - -
+     - -
+     - VDD 1.23%, VSS 1.48% (were 2.04%, 2.40%)
+   * - cri_top, first ECO round on the routed top (Top ECO)
+     - 0dbcf29
+     - 8_eco, repair done, detailed route running
+     - +12.9
+     - 0
+     - +8.0
+     - -
+     - -
+     - 1,453 new or resized cells, 3,062 nets changed

@@ -30,3 +30,28 @@ The grid as built meets the top's 2.0% share in this estimate, with little margi
 first full pass keeps it. The half-pitch M5 straps cost about twice the spine's M5 power tracks and
 have not been routed or checked against the rules, so they are the step to take if sign-off's
 workload power reads higher.
+
+Bumps as pads
+-------------
+
+Sign-off on the routed top (ab4fa99's layout, runs/top_second_route.rst) read 2.04% on VDD and
+2.40% on VSS with each bump given as one M9 point. The largest currents then ran in the M8 and M9
+segments next to those points (5.6 mA in one M8 segment beside the VSS point at (160, 160) um),
+so the drop near each point was set by how the model fed one strap at one via stack. A bump is a
+pad that lands on every M9 strap of its rail under it. scripts/bump_sources.py now writes, for
+each bump, points every 2 um along the straps of its rail under a 16 um pad (three straps; the
+straps over the notch's columns stop at the last M8 strap clear of it), and counts every bump
+whose centre is on the die and outside the notch, as the VDD grid already did (the VSS row at
+y = 200 um, 1.4 um inside the north edge, had been left out).
+
+``signoff run signoff/cri_top.toml --only ir`` on the same layout and workload power:
+
+=======  =====================  =====================
+rail     one point a bump       16 um pads
+=======  =====================  =====================
+VDD      2.04% (14.3 mV)        1.23% (8.6 mV)
+VSS      2.40% (16.8 mV)        1.48% (10.4 mV)
+=======  =====================  =====================
+
+Both are within the top's 2.0% share. The worst points are still at the partitions' supply pins
+(u_part_ne for VDD, u_part_sw for VSS).

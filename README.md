@@ -18,8 +18,10 @@ The top was rebuilt from an empty build area on the clock tree of ab4fa99 (each 
 clocked by its own buffer early in the ungated register tree) and routed, with the partition of the
 second round (77374ef) inside it (runs/top_second_route.rst): gate-level simulation, equivalence,
 the RTL comparison and power now pass there, and its sign-off reads SIGNOFF OPEN with 21 checks
-passing. The top misses setup by 50.9 ps and hold by 25.1 ps (no ECO has run on the routed top
-yet), and its LVS finds five shorts where the top's wires cross the partitions' west margins, into
+passing. The top misses setup by 50.9 ps and hold by 25.1 ps; its first ECO round has repaired
+both in the flow (setup +12.9 ps, hold +8.0 ps) but its detailed route has not ended
+(runs/top_eco.rst). Static IR now meets the top's share with the bumps fed as pads (1.23% VDD,
+1.48% VSS, 0dbcf29). Its LVS finds five shorts where the top's wires cross the partitions' west margins, into
 which the partition's ECO rounds routed some of its nets. signoff/pending lists every miss with its
 figure. The RTL is frozen at d3a516c. The figures below come from the commits named in each row;
 runs/runs.rst lists every run.
@@ -44,7 +46,7 @@ runs/runs.rst lists every run.
 | partition cells | about 20,000 | 16,699 placed after three ECO rounds (13,114 synthesised) | partition sign-off, b410968 |
 | spine cells | about 14,000 (ceiling 42,000 synthesised) | 43,639 synthesised with the descriptor macros | runs/top_first_route.rst, 15da23e |
 | static IR drop, partition | 1.0% | 0.60% | partition sign-off, b410968 |
-| static IR drop, top | 2.0% | 2.04% VDD, 2.40% VSS on the workload (open; worst inside the partitions) | top sign-off, runs/top_second_route.rst, ab4fa99's layout |
+| static IR drop, top | 2.0% | 1.23% VDD, 1.48% VSS on the workload, each bump a 16 um pad | sign-off's ir on ab4fa99's layout, runs/top_ir_study.rst, 0dbcf29 |
 | top channels | at most 12 um | 9.936 um widest | cri_top-check-floorplan on the routed top, bb1cbf8 |
 
 The partition is smaller and the spine larger than the customer's estimates, with NSLOTS at its
@@ -78,20 +80,20 @@ flush, the reset check, the targets and SLVT checks and their bad-input tests. I
 Open, in the order of the next work:
 
 - LVS at the top: five shorts where the top's wires cross the partitions' west die margin (between
-  the die edge and the core), into which the partition's ECO rounds routed some of its own nets (35
+  the die edge and the core), into which the partition's ECO rounds routed some of its own nets (44
   on the third round's database, none on its detailed route); the partition's final LEF therefore
-  no longer matches the early one that the top was built on (sign-off's macros check). The
-  partition's ECO is to keep its wires in the core, so that its final abstract matches the early
-  one and the top's route stands (runs/top_second_route.rst). The top's final stage and sign-off
-  have not yet run on the third round's partition.
-- The top's timing on its routed database (no ECO has run there): setup -50.9 ps at SS (the
-  sector generator's walker entries), hold -25.1 ps at FF (scan SI paths into the intake queue's
-  gated entries), clock slew 79.5 ps at TT on 14 pins, 166 slew pins at SS, and the one short
-  that the detailed route left on M6 at u_part_nw. The top's ECO in ``changed`` form took over 20
-  minutes for a third of its first pass on the 923bf40 layout (runs/top_first_route.rst).
-- Static IR drop at the top: 2.04% VDD and 2.40% VSS on the workload against 2%, worst inside two
-  partitions; not analysed.
-- Partition utilisation: 56.4% after two ECO rounds against the 52% target; the project's
+  no longer matches the early one that the top was built on (sign-off's macros check). A fourth
+  round that keeps these wires in the core (``make cri_part-eco4``) stalled at 296 violations, all
+  but 28 within 3 um of the core's west edge (runs/part_eco.rst, seventh run); its next form gives
+  these nets room further into the core. The top's final stage and sign-off have not yet run on
+  the third round's partition.
+- The top's timing on its routed database: setup -50.9 ps at SS (the sector generator's walker
+  entries), hold -25.1 ps at FF (scan SI paths into the intake queue's gated entries), clock slew
+  79.5 ps at TT on 14 pins, 166 slew pins at SS, and the one short that the detailed route left on
+  M6 at u_part_nw. The first ECO round (``make cri_top-eco``, 0dbcf29) repaired all of these in the
+  flow and was in its detailed route, first pass at about 13,200 violations, when these figures
+  were taken (runs/top_eco.rst); the top's final stage still reads 8_droute.
+- Partition utilisation: 56.4% after three ECO rounds against the 52% target; the project's
   floorplan check fails on the final database (its limit is 3 points).
 - In flat timing the partitions' credit inputs miss hold by 6.3 ps (NE) and 0.8 ps (SE), and busy
   and status by 4.8 ps (NW) (Port budgets).
@@ -111,6 +113,7 @@ Open, in the order of the next work:
 | `make cri_part-eco` | hold, slew and load repair on the routed partition, then the whole block routed again along its old guides |
 | `make cri_part-eco2` | a second round on the first one's extracted wires, routing again only the nets that it changes and those still over the slew limit |
 | `make cri_part-eco3` | a third round, the changed nets on guides over their own pins (the final stage reads it) |
+| `make cri_part-eco4` | a fourth round that routes again, inside the core, the nets in the die's side margins (does not yet converge) |
 | `make cri_part-views` | the routed partition's LEF and Liberty, one session a corner |
 | `make cri_part-ci` | the partition through global placement, its floorplan check and early sign-off |
 | `make cri_top-groute` | the top from RTL to global routing in build/cri_top, on the partition's early views |
