@@ -59,6 +59,188 @@ load_stage $eco_from
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
 set ::clock_tree_built 1
+
+# A level built on its blocks' early abstracts is finished on the routed
+# blocks' abstracts, which sign-off compares with the layout. The routed
+# partition has wires in its west die margin, so its abstract obstructs
+# from x = 0.085 um where the early one began at the core (1.08 um); the
+# top had routed wires over that strip, where the partition's own wires
+# lie in the GDS (runs/top_eco.rst). The routed abstract replaces the early
+# one: the LEF reader names a library after its file, so it reads a copy
+# under its own name, the instances take its master, and the early master
+# goes. Pins must agree. Every net with a wire on M1 to the block's top
+# layer across the area that the routed abstract adds to the early one's
+# obstructions counts as changed, and is routed again.
+proc rect_minus {rect cut} {
+    lassign $rect x0 y0 x1 y1
+    lassign $cut a0 b0 a1 b1
+    if {$a0 >= $x1 || $a1 <= $x0 || $b0 >= $y1 || $b1 <= $y0} {
+        return [list $rect]
+    }
+    set pieces {}
+    if {$b0 > $y0} { lappend pieces [list $x0 $y0 $x1 $b0] }
+    if {$b1 < $y1} { lappend pieces [list $x0 $b1 $x1 $y1] }
+    set m0 [expr {max($y0, $b0)}]
+    set m1 [expr {min($y1, $b1)}]
+    if {$a0 > $x0} { lappend pieces [list $x0 $m0 $a0 $m1] }
+    if {$a1 < $x1} { lappend pieces [list $a1 $m0 $x1 $m1] }
+    return $pieces
+}
+proc mterm_shapes {mterm} {
+    set shapes {}
+    foreach mpin [$mterm getMPins] {
+        foreach box [$mpin getGeometry] {
+            set layer [$box getTechLayer]
+            lappend shapes [list [expr {$layer eq "NULL" ? "" : [$layer getName]}] \
+                [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+    return [lsort $shapes]
+}
+set abstract_nets {}
+if {[info exists ::env(ECO_BLOCK_VIEWS)]} {
+    set db [ord::get_db]
+    # area added to the obstructions, in the level's coordinates: layer -> rects
+    set added {}
+    foreach name [dict keys $block_views] {
+        set old [$db findMaster $name]
+        if {$old eq "NULL"} {
+            utl::error FLW 20 "block $name is not in the database"
+        }
+        set copy $build/${name}_routed.lef
+        file copy -force [macro_lef $name] $copy
+        read_lef $copy
+        set lib [$db findLib ${name}_routed]
+        set new [expr {$lib eq "NULL" ? "NULL" : [$lib findMaster $name]}]
+        if {$new eq "NULL" || $new eq $old} {
+            utl::error FLW 21 "$copy gave no second master $name"
+        }
+        if {[$new getWidth] != [$old getWidth] || [$new getHeight] != [$old getHeight]
+            || [$new getMTermCount] != [$old getMTermCount]} {
+            utl::error FLW 22 "the routed abstract of $name differs from the early one in size or pin count"
+        }
+        foreach mterm [$old getMTerms] {
+            set other [$new findMTerm [$mterm getName]]
+            if {$other eq "NULL" || [mterm_shapes $mterm] ne [mterm_shapes $other]} {
+                utl::error FLW 23 "pin [$mterm getName] of $name differs between its early and routed abstracts"
+            }
+        }
+        set old_obs {}
+        foreach box [$old getObstructions] {
+            dict lappend old_obs [[$box getTechLayer] getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+        set local {}
+        foreach box [$new getObstructions] {
+            set layer [[$box getTechLayer] getName]
+            if {[[$box getTechLayer] getType] ne "ROUTING"} {
+                continue
+            }
+            set pieces [list [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]
+            if {[dict exists $old_obs $layer]} {
+                foreach cut [dict get $old_obs $layer] {
+                    set rest {}
+                    foreach piece $pieces {
+                        lappend rest {*}[rect_minus $piece $cut]
+                    }
+                    set pieces $rest
+                }
+            }
+            foreach piece $pieces {
+                dict lappend local $layer $piece
+            }
+        }
+        set w [$old getWidth]
+        set h [$old getHeight]
+        set swapped 0
+        foreach inst [$block getInsts] {
+            if {[$inst getMaster] ne $old} {
+                continue
+            }
+            set bbox [$inst getBBox]
+            set ox [$bbox xMin]
+            set oy [$bbox yMin]
+            set orient [$inst getOrient]
+            dict for {layer rects} $local {
+                foreach rect $rects {
+                    lassign $rect x0 y0 x1 y1
+                    switch -- $orient {
+                        R0   { set r [list [expr {$ox + $x0}] [expr {$oy + $y0}] [expr {$ox + $x1}] [expr {$oy + $y1}]] }
+                        MX   { set r [list [expr {$ox + $x0}] [expr {$oy + $h - $y1}] [expr {$ox + $x1}] [expr {$oy + $h - $y0}]] }
+                        MY   { set r [list [expr {$ox + $w - $x1}] [expr {$oy + $y0}] [expr {$ox + $w - $x0}] [expr {$oy + $y1}]] }
+                        R180 { set r [list [expr {$ox + $w - $x1}] [expr {$oy + $h - $y1}] [expr {$ox + $w - $x0}] [expr {$oy + $h - $y0}]] }
+                        default { utl::error FLW 24 "[$inst getName] is placed $orient" }
+                    }
+                    dict lappend added $layer $r
+                }
+            }
+            if {![$inst swapMaster $new]} {
+                utl::error FLW 25 "[$inst getName] did not take the routed abstract of $name"
+            }
+            incr swapped
+        }
+        odb::dbMaster_destroy $old
+        set area 0
+        dict for {layer rects} $local {
+            foreach rect $rects {
+                lassign $rect x0 y0 x1 y1
+                set area [expr {$area + ($x1 - $x0) * ($y1 - $y0) / 1e6}]
+            }
+        }
+        puts [format "ECO: %d instances of %s take its routed abstract, which obstructs %.1f um2 more over %d layers" \
+            $swapped $name $area [dict size $local]]
+    }
+    # nets with a wire across the added area, on its layer
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+            continue
+        }
+        set decoder [odb::dbWireDecoder]
+        $decoder begin [$net getWire]
+        set layer ""
+        set prev {}
+        set points {}
+        set hit 0
+        while {!$hit && [set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+            if {$opcode == $odb::dbWireDecoder_PATH || $opcode == $odb::dbWireDecoder_SHORT
+                || $opcode == $odb::dbWireDecoder_VWIRE} {
+                set layer [[$decoder getLayer] getName]
+                set prev {}
+            } elseif {$opcode == $odb::dbWireDecoder_JUNCTION} {
+                set layer [[$decoder getLayer] getName]
+                set jid [$decoder getJunctionValue]
+                set prev [expr {[dict exists $points $jid] ? [dict get $points $jid] : {}}]
+            } elseif {$opcode == $odb::dbWireDecoder_VIA || $opcode == $odb::dbWireDecoder_TECH_VIA} {
+                set layer ""
+            } elseif {$opcode == $odb::dbWireDecoder_POINT || $opcode == $odb::dbWireDecoder_POINT_EXT} {
+                set point [lrange [$decoder getPoint] 0 1]
+                dict set points [$decoder getJunctionId] $point
+                if {![llength $prev]} {
+                    set prev $point
+                }
+                lassign $prev px py
+                lassign $point qx qy
+                set prev $point
+                if {$layer eq "" || ![dict exists $added $layer]} {
+                    continue
+                }
+                set x0 [expr {min($px, $qx)}]; set x1 [expr {max($px, $qx)}]
+                set y0 [expr {min($py, $qy)}]; set y1 [expr {max($py, $qy)}]
+                foreach rect [dict get $added $layer] {
+                    lassign $rect a0 b0 a1 b1
+                    # 0.1 um round the area for the wire's half width and spacing
+                    if {$x0 <= $a1 + 100 && $x1 >= $a0 - 100 && $y0 <= $b1 + 100 && $y1 >= $b0 - 100} {
+                        set hit 1
+                        break
+                    }
+                }
+            }
+        }
+        if {$hit} {
+            dict set abstract_nets [$net getName] 1
+        }
+    }
+    puts "ECO: [dict size $abstract_nets] nets with wires across the routed abstracts' added obstructions are routed again"
+}
 read_constraints
 
 # Sign-off read slews up to 19% above the flow's repair target at the far
@@ -216,6 +398,10 @@ if {[info exists ::env(ECO_REROUTE_DRC)] && $::env(ECO_REROUTE_DRC)} {
     }
     puts "ECO: [regexp -all -line {^violation type} $text] violations in $drc_report;\
         $drc_nets of their nets are routed again"
+}
+
+dict for {name unused} $abstract_nets {
+    dict set reroute_nets $name 1
 }
 
 # The partition's abstract obstructs, on every layer, the box round all of
