@@ -38,8 +38,10 @@ PART_INPUTS_8_eco3 := $(PART)/8_eco2.hash $(PART_COMMON) $(PART_SDC) flow/lib/ex
 	flow/lib/eco.tcl
 # A fourth round routes again, inside the core, the nets that the earlier
 # rounds drew into the die margins beside it, where the top has wires. Its
-# first run stalled at 296 violations along the west edge of the core
-# (runs/part_eco.rst, seventh run), so the final stage still reads the third.
+# first run, routing only the changed nets, stalled at 296 violations along
+# the west edge of the core (runs/part_eco.rst, seventh run); the second
+# draws every wire again along its old guide, the margin nets in boxes 4 um
+# round their pins (eighth run). Twelve threads: nothing runs beside it.
 PART_INPUTS_8_eco4 := $(PART)/8_eco3.hash $(PART_COMMON) $(PART_SDC) flow/lib/extract.tcl \
 	flow/lib/eco.tcl
 # The routed stage that the final stage reads: the detailed route, or an ECO.
@@ -119,7 +121,7 @@ $(PART)/8_eco3.odb: $(PART)/8_eco3.hash $(PART)/8_eco2.odb
 
 $(PART)/8_eco4.odb: $(PART)/8_eco4.hash $(PART)/8_eco3.odb
 	$(call part_stage,8_extract4,STAGE=8_eco3 $(OPENROAD) flow/lib/extract.tcl)
-	$(call part_stage,8_eco4,ECO_THREADS=6 ECO_ROUTE=changed ECO_REROUTE_SLEW=1 ECO_GUIDES=bbox ECO_KEEP_CORE=1 ECO_FROM=8_eco3 ECO_STAGE=8_eco4 $(OPENROAD) flow/lib/eco.tcl)
+	$(call part_stage,8_eco4,ECO_THREADS=12 ECO_ROUTE=all ECO_REROUTE_SLEW=1 ECO_GUIDES=bbox ECO_KEEP_CORE=1 ECO_MARGIN_PAD=4 ECO_FROM=8_eco3 ECO_STAGE=8_eco4 $(OPENROAD) flow/lib/eco.tcl)
 
 $(PART)/9_final.gds: $(PART)/9_final.hash $(PART)/$(PART_FINAL_FROM).odb
 	$(call part_stage,9_final,FROM=$(PART_FINAL_FROM) $(OPENROAD) flow/lib/final.tcl)

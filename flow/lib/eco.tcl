@@ -227,6 +227,7 @@ if {[info exists ::env(ECO_REROUTE_DRC)] && $::env(ECO_REROUTE_DRC)} {
 # routing obstructions over both side margins keep its new wires inside
 # the core. The pins are on the north and south edges only.
 set margin_obstructions {}
+set margin_net_names {}
 if {[info exists ::env(ECO_KEEP_CORE)] && $::env(ECO_KEEP_CORE)} {
     set die [$block getDieArea]
     set core [$block getCoreArea]
@@ -244,6 +245,7 @@ if {[info exists ::env(ECO_KEEP_CORE)] && $::env(ECO_KEEP_CORE)} {
             set x [lindex [$decoder getPoint] 0]
             if {$x < [$core xMin] || $x > [$core xMax]} {
                 dict set reroute_nets [$net getName] 1
+                dict set margin_net_names [$net getName] 1
                 incr margin_nets
                 break
             }
@@ -350,6 +352,10 @@ global_route -congestion_iterations 30 -allow_congestion -verbose \
 # detailed router finds its own way, moving kept wires within their guides.
 if {[info exists ::env(ECO_GUIDES)] && $::env(ECO_GUIDES) eq "bbox"} {
     set pad 1140
+    # ECO_MARGIN_PAD (um) widens the boxes of the nets that ECO_KEEP_CORE
+    # draws out of the die margins: with 1.14 um they had no room in the
+    # strip at the core's west edge (runs/part_eco.rst, seventh run).
+    set margin_pad [expr {[info exists ::env(ECO_MARGIN_PAD)] ? int($::env(ECO_MARGIN_PAD) * 1000) : $pad}]
     set die [$block getDieArea]
     set layers {}
     for {set number 1} {$number <= $last_layer} {incr number} {
@@ -375,8 +381,9 @@ if {[info exists ::env(ECO_GUIDES)] && $::env(ECO_GUIDES) eq "bbox"} {
             set x1 [expr {max($x1,[$b xMax])}]; set y1 [expr {max($y1,[$b yMax])}]
         }
         if {$x0 > $x1} continue
-        set x0 [expr {max($x_min, int($x0) - $pad)}]; set y0 [expr {max([$die yMin], int($y0) - $pad)}]
-        set x1 [expr {min($x_max, int($x1) + $pad)}]; set y1 [expr {min([$die yMax], int($y1) + $pad)}]
+        set p [expr {[dict exists $margin_net_names [$net getName]] ? $margin_pad : $pad}]
+        set x0 [expr {max($x_min, int($x0) - $p)}]; set y0 [expr {max([$die yMin], int($y0) - $p)}]
+        set x1 [expr {min($x_max, int($x1) + $p)}]; set y1 [expr {min([$die yMax], int($y1) + $p)}]
         $net clearGuides
         for {set i 0} {$i < [llength $layers]} {incr i} {
             set layer [lindex $layers $i]
