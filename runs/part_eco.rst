@@ -349,3 +349,41 @@ Hand edits to the build area: flow/lib/eco.tcl gained ``ECO_KEEP_CORE``, ``ECO_R
 do not set, and the box guides now run from M1 to the level's top signal layer (M6 here, as
 before). The hashes of 8_eco, 8_eco2, 8_eco3, 9_final and the views were written again with
 make's own rule and their outputs touched, instead of rerunning the rounds.
+
+Eighth run: the fourth round with every wire drawn again (not converged)
+------------------------------------------------------------------------
+
+The seventh run's markers lay where the kept wires of the nets beside the core's west edge left
+the 44 margin nets no room, and their box guides reached only 1.14 um past their pins. The
+recipe of ``make cri_part-eco4`` (6b65b66) now removes every signal and clock wire
+(``ECO_ROUTE=all``; each unchanged net is routed again along its old guide), keeps the side
+margins obstructed on M1 to M6 (``ECO_KEEP_CORE=1``), and gives the margin nets boxes 4 um round
+their pins (``ECO_MARGIN_PAD=4``), at 12 threads with nothing else running. No repair was needed
+(setup +50.1 ps, hold +15.0 ps after one resize); 46 nets were changed.
+
+Detailed routing, violations after each pass (pass time at 12 threads):
+
+::
+
+    9,237 (9 min)  3,668 (13)  3,044 (10)  1,155 (7)  967 (4)  865 (4)  782 (4)  723 (5)
+    710 (5)  700 (8)  670 (11)  628  550  440  419  375  360  1,701
+
+The partition's own detailed route, from the same global routes without the margin obstruction,
+went from 6,396 to 0 in seven passes (runs/clean_rebuild.rst). Here the count fell by a few
+percent a pass from the fourth pass on, to 360 at pass 17, and the router's next wider rip-up
+went to 1,701, as in the seventh run. At pass 11 the markers were 148 M3 shorts, 81 M3 and 79
+M4 end-of-line keep-outs, 46 M5 shorts and the rest spread over M2 to M5. It was stopped after 2.5 hours,
+before it wrote a marker report, so where the markers lie was not read; the final stage still reads the third round.
+
+Two figures point at the floorplan rather than at the ECO: the partition's port pins begin at
+x = 2.028 um, 0.95 um from the core's west edge, at a pitch of 0.096 um along the south edge, and
+its utilisation is 56.4% against the 52% that sized its outline. The next form of this work is a
+partition floorplan with the outline that 52% gives at its routed cell count and the pins moved
+in from the corners, with the side margins obstructed from global routing on, so that no wire
+reaches the margins in the first place; the top is then built again on that partition.
+
+Hand edits to the build area for this run: flow/lib/eco.tcl changed three times while the
+partition's earlier rounds existed (e853716, its revert 5364d02, and 6b65b66). Each change runs
+only under a variable that the earlier rounds' recipes do not set (``ECO_BLOCK_VIEWS``'s abstract
+swap, then ``ECO_MARGIN_PAD``), so the hashes of 8_eco, 8_eco2, 8_eco3, 9_final and the views
+were written again with make's own rule and their outputs touched, as before.

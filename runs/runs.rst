@@ -336,10 +336,37 @@ before the top level. A dash is a figure that the stage does not produce.
      - VDD 1.23%, VSS 1.48% (were 2.04%, 2.40%)
    * - cri_top, first ECO round on the routed top (Top ECO)
      - 0dbcf29
-     - 8_eco, repair done, detailed route running
+     - 8_eco, repair done, stopped in detailed route
      - +12.9
      - 0
      - +8.0
      - -
      - -
      - 1,453 new or resized cells, 3,062 nets changed
+   * - cri_top, ECO on the routed partition's abstract (Top ECO, second run)
+     - e853716
+     - 8_eco, stopped after three detailed-route passes
+     - +12.9
+     - 0
+     - +8.0
+     - -
+     - 15,981
+     - 124 nets across the strips routed again; the top's grid has straps there; withdrawn
+   * - cri_part, sign-off again on the third round, into the folder the top's levels check reads
+     - e853716
+     - sign-off on 8_eco3's GDS (not a new record: every figure equal to runs/signoff.csv)
+     - +50.1
+     - 0
+     - +14.8
+     - 0
+     - 0
+     - SIGNOFF PASS, 27 checks
+   * - cri_part, fourth ECO round, every wire drawn again (Partition: eighth run)
+     - 6b65b66
+     - 8_eco4, stopped in detailed route
+     - +50.1
+     - 0
+     - +15.0
+     - 0
+     - 1,701 (360 at best)
+     - not converged; final stays on 8_eco3

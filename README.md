@@ -18,11 +18,14 @@ The top was rebuilt from an empty build area on the clock tree of ab4fa99 (each 
 clocked by its own buffer early in the ungated register tree) and routed, with the partition of the
 second round (77374ef) inside it (runs/top_second_route.rst): gate-level simulation, equivalence,
 the RTL comparison and power now pass there, and its sign-off reads SIGNOFF OPEN with 21 checks
-passing. The top misses setup by 50.9 ps and hold by 25.1 ps; its first ECO round has repaired
-both in the flow (setup +12.9 ps, hold +8.0 ps) but its detailed route has not ended
+passing. The top misses setup by 50.9 ps and hold by 25.1 ps; its first ECO round repairs
+both in the flow (setup +12.9 ps, hold +8.0 ps), but no run of it has finished its detailed route
 (runs/top_eco.rst). Static IR now meets the top's share with the bumps fed as pads (1.23% VDD,
 1.48% VSS, 0dbcf29). Its LVS finds five shorts where the top's wires cross the partitions' west margins, into
-which the partition's ECO rounds routed some of its nets. signoff/pending lists every miss with its
+which the partition's ECO rounds routed some of its nets; the top's own power grid has M5 and M6
+straps and vias in the same strips, so the partition's wires must go back inside its core, and
+a fourth partition round that redraws every wire with the margins obstructed has not converged
+(runs/part_eco.rst, eighth run). signoff/pending lists every miss with its
 figure. The RTL is frozen at d3a516c. The figures below come from the commits named in each row;
 runs/runs.rst lists every run.
 
@@ -40,7 +43,7 @@ runs/runs.rst lists every run.
 | coverage, lines and branches | 90% each | top 100% and 98.3%, partition 100% and 100% | doc/verification.rst, 3cc9d73 with the bench change of aa718f2 |
 | mutants caught | 85% of 30, 70% of 20 in control | partition 30 of 30 and 20 of 20; top 29 of 30 and 20 of 20 | sign-off's mutation check, 74a1d77 |
 | core clock, partition | 1.25 ns at SS with OCV | setup +50.1 ps routed; hold met at every corner (+14.8 ps at FF) | partition sign-off, runs/part_eco.rst (sixth run), b410968 |
-| core clock, top | as above | routed: setup -50.9 ps at SS, hold -25.1 ps at FF (open; no ECO on the routed top yet) | top sign-off, runs/top_second_route.rst, layout of ab4fa99 with the partition of 77374ef |
+| core clock, top | as above | routed: setup -50.9 ps at SS, hold -25.1 ps at FF (open; the ECO that repairs them has not finished routing) | top sign-off, runs/top_second_route.rst, layout of ab4fa99 with the partition of 77374ef |
 | partition utilisation with macros | 52% | 56.4% routed after three ECO rounds (51.1% placed); the floorplan check fails on it | partition sign-off and make check-floorplan-part-final, b410968 |
 | SLVT share of cells | at most 32% | partition 16.2% routed (2,702 of 16,699), top 15.8% routed (8,031 of 50,843) | make check-slvt-part and check-slvt-top on the final databases, b410968 and ab4fa99's layout |
 | partition cells | about 20,000 | 16,699 placed after three ECO rounds (13,114 synthesised) | partition sign-off, b410968 |
@@ -75,24 +78,26 @@ among them, and wires in the notch), and the targets that sign-off does not judg
 (scripts/check_targets.py). CI (.ci/run) runs the bench, coverage and mutants through sign-off, the
 partition through global placement with its early sign-off, the top's early sign-off, the scan
 flush, the reset check, the targets and SLVT checks and their bad-input tests. It passed in
-2,977 s on 43f6ad2.
+3,205 s on 5604a3c.
 
 Open, in the order of the next work:
 
 - LVS at the top: five shorts where the top's wires cross the partitions' west die margin (between
-  the die edge and the core), into which the partition's ECO rounds routed some of its own nets (44
-  on the third round's database, none on its detailed route); the partition's final LEF therefore
-  no longer matches the early one that the top was built on (sign-off's macros check). A fourth
-  round that keeps these wires in the core (``make cri_part-eco4``) stalled at 296 violations, all
-  but 28 within 3 um of the core's west edge (runs/part_eco.rst, seventh run); its next form gives
-  these nets room further into the core. The top's final stage and sign-off have not yet run on
-  the third round's partition.
+  the die edge and the core), into which the partition's ECO rounds routed 44 of its own nets (none
+  on its detailed route); the partition's final LEF therefore no longer matches the early one that
+  the top was built on (sign-off's macros check). Finishing the top on the routed abstract instead
+  (e853716, withdrawn) does not serve: the top's power grid has M5 and M6 straps and vias in those
+  strips (runs/top_eco.rst, second run). A fourth partition round that keeps the wires in the core
+  stalled at 296 violations routing only the changed nets, and at 670 after eleven passes drawing
+  every wire again (runs/part_eco.rst, seventh and eighth runs). The next form is a partition
+  floorplan at 52% of its routed cell count, with its port pins moved in from the corners and the
+  side margins obstructed from global routing on, and the top built again on it.
 - The top's timing on its routed database: setup -50.9 ps at SS (the sector generator's walker
   entries), hold -25.1 ps at FF (scan SI paths into the intake queue's gated entries), clock slew
   79.5 ps at TT on 14 pins, 166 slew pins at SS, and the one short that the detailed route left on
-  M6 at u_part_nw. The first ECO round (``make cri_top-eco``, 0dbcf29) repaired all of these in the
-  flow and was in its detailed route, first pass at about 13,200 violations, when these figures
-  were taken (runs/top_eco.rst); the top's final stage still reads 8_droute.
+  M6 at u_part_nw. The first ECO round (``make cri_top-eco``) repairs all of these in the flow
+  (runs/top_eco.rst); no run of it has finished its detailed route, and the top's final stage
+  still reads 8_droute.
 - Partition utilisation: 56.4% after three ECO rounds against the 52% target; the project's
   floorplan check fails on the final database (its limit is 3 points).
 - In flat timing the partitions' credit inputs miss hold by 6.3 ps (NE) and 0.8 ps (SE), and busy
@@ -113,7 +118,7 @@ Open, in the order of the next work:
 | `make cri_part-eco` | hold, slew and load repair on the routed partition, then the whole block routed again along its old guides |
 | `make cri_part-eco2` | a second round on the first one's extracted wires, routing again only the nets that it changes and those still over the slew limit |
 | `make cri_part-eco3` | a third round, the changed nets on guides over their own pins (the final stage reads it) |
-| `make cri_part-eco4` | a fourth round that routes again, inside the core, the nets in the die's side margins (does not yet converge) |
+| `make cri_part-eco4` | a fourth round that draws every wire again with the die's side margins obstructed (does not yet converge) |
 | `make cri_part-views` | the routed partition's LEF and Liberty, one session a corner |
 | `make cri_part-ci` | the partition through global placement, its floorplan check and early sign-off |
 | `make cri_top-groute` | the top from RTL to global routing in build/cri_top, on the partition's early views |
