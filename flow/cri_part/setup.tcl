@@ -68,3 +68,17 @@ set place_density 0.62
 # Flat timing across both levels reads hold inside a block a few ps worse
 # than the block alone, so hold is repaired with margin.
 set hold_margin 10
+
+# At global routing the repair works on the global routes' estimate. The
+# first detailed route of that repair read hold 26 ps worse at FF (+10.0 ps
+# at global routing, -16.1 ps routed, on the port registers whose routed
+# clock leaves came later) and slew up to 19% over the limit on nets that
+# the repair saw under it (runs/part_first_route.rst), so global routing
+# repairs with those margins. Three ECO rounds on the routed block then took
+# about five hours (runs/part_eco.rst).
+set groute_slew_margin 20
+set groute_hold_margin 30
+
+# The router keeps every wire inside the core (margin_obstructions in
+# flow/lib/openroad.tcl): the top routes through the die's side margins.
+set keep_core_routing 1

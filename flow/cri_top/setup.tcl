@@ -91,3 +91,12 @@ set place_density 0.62
 
 # repair
 set hold_margin 10
+
+# At global routing the repair works on the global routes' estimate. On the
+# top of ab4fa99 the detailed route read setup 50.9 ps worse at SS (0.0 ps at
+# global routing, -50.9 ps routed, on the sector generator's walker entries)
+# and 166 pins over the slew limit (worst 0.439 ns) on nets that the repair
+# saw under it (runs/top_second_route.rst), so global routing repairs setup
+# with a 50 ps margin and slew and load with 20%.
+set groute_slew_margin 20
+set groute_setup_margin 50

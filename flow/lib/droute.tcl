@@ -3,8 +3,11 @@ source flow/lib/openroad.tcl
 load_stage 7_groute
 set block [ord::get_db_block]
 
+set margin_blocks [margin_obstructions]
 detailed_route -output_drc $build/8_droute.drc.rpt -output_maze $build/8_droute.maze.log \
     -droute_end_iter 64 -verbose 1
+
+remove_obstructions $margin_blocks
 
 # The kit has no antenna diode, so a violation here is a fault to fix in the
 # layout, not one the flow can repair.
@@ -25,6 +28,7 @@ if {[file exists $build/8_droute.drc.rpt]} {
 }
 puts "detailed route: $drc_count violations, $antenna_nets antenna nets"
 save_stage 8_droute
+check_core_routing
 if {$drc_count} {
     utl::error FLW 5 "detailed routing left $drc_count violations ($build/8_droute.drc.rpt)"
 }

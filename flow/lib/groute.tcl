@@ -21,19 +21,28 @@ foreach {layer share} $route_adjustments {
     }
 }
 
+set margin_blocks [margin_obstructions]
 pin_access
 global_route -congestion_iterations 30 -congestion_report_file $build/7_groute.congestion.rpt -verbose
 
-# repair against the global routes: slew and load, then setup, then hold
+# repair against the global routes: slew and load, then setup, then hold,
+# each with the level's margins for what the detailed route adds to the
+# global routes' estimate (groute_slew_margin, groute_setup_margin and
+# groute_hold_margin in its setup.tcl; without them the flow's own)
+foreach {name value} [list groute_slew_margin 0 groute_setup_margin 0 groute_hold_margin $hold_margin] {
+    if {![info exists $name]} {
+        set $name $value
+    }
+}
 estimate_parasitics -global_routing
-repair_design
+repair_design -slew_margin $groute_slew_margin -cap_margin $groute_slew_margin
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/7_groute.congestion_repair.rpt
 
 estimate_parasitics -global_routing
-repair_timing -setup -verbose
-repair_timing -hold -hold_margin $hold_margin -verbose
+repair_timing -setup -setup_margin $groute_setup_margin -verbose
+repair_timing -hold -hold_margin $groute_hold_margin -verbose
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/7_groute.congestion_timing.rpt
@@ -56,4 +65,5 @@ puts [format "setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" \
     [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::total_negative_slack_cmd max] * 1e12}] \
     [expr {[sta::worst_slack_cmd min] * 1e12}]]
 
+remove_obstructions $margin_blocks
 save_stage 7_groute

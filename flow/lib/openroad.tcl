@@ -187,3 +187,87 @@ proc check_macros {halo} {
         utl::error FLW 4 "[llength $faults] macro placement faults"
     }
 }
+
+# Routing obstructions over the die's side margins, left and right of the
+# core, on every signal layer of the level. The partition's abstract is cut
+# at its core and the top draws its own wires and grid straps through those
+# margins, so wires that the partition's routers drew there shorted against
+# the top's (runs/part_eco.rst, eighth run). A level that sets
+# keep_core_routing routes with these from global routing on; the
+# obstructions serve the routers only and are removed before the database is
+# saved, so that its abstract stays the one the top was built on.
+proc margin_obstructions {} {
+    global signal_layers
+    if {![info exists ::keep_core_routing] || !$::keep_core_routing} {
+        return {}
+    }
+    set block [ord::get_db_block]
+    set tech [[ord::get_db] getTech]
+    lassign [split $signal_layers -] first last
+    set first [string range $first 1 end]
+    set last [string range $last 1 end]
+    set die [$block getDieArea]
+    set core [$block getCoreArea]
+    foreach bterm [$block getBTerms] {
+        foreach bpin [$bterm getBPins] {
+            set box [$bpin getBBox]
+            if {[$box xMin] < [$core xMin] || [$box xMax] > [$core xMax]} {
+                utl::error FLW 20 "pin [$bterm getName] lies in a side margin of the die"
+            }
+        }
+    }
+    set obstructions {}
+    foreach layer [$tech getLayers] {
+        if {[$layer getType] ne "ROUTING"} {
+            continue
+        }
+        set level [$layer getRoutingLevel]
+        if {$level < $first || $level > $last} {
+            continue
+        }
+        lappend obstructions [odb::dbObstruction_create $block $layer \
+            [$die xMin] [$die yMin] [$core xMin] [$die yMax]]
+        lappend obstructions [odb::dbObstruction_create $block $layer \
+            [$core xMax] [$die yMin] [$die xMax] [$die yMax]]
+    }
+    puts "[llength $obstructions] routing obstructions over the side margins"
+    return $obstructions
+}
+
+proc remove_obstructions {obstructions} {
+    foreach obstruction $obstructions {
+        odb::dbObstruction_destroy $obstruction
+    }
+}
+
+# Signal wires with a point left or right of the core; the count is printed
+# and a level that keeps its routing inside the core stops on any.
+proc check_core_routing {} {
+    if {![info exists ::keep_core_routing] || !$::keep_core_routing} {
+        return
+    }
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    set nets {}
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+            continue
+        }
+        set decoder [odb::dbWireDecoder]
+        $decoder begin [$net getWire]
+        while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+            if {$opcode != $odb::dbWireDecoder_POINT && $opcode != $odb::dbWireDecoder_POINT_EXT} {
+                continue
+            }
+            set x [lindex [$decoder getPoint] 0]
+            if {$x < [$core xMin] || $x > [$core xMax]} {
+                lappend nets [$net getName]
+                break
+            }
+        }
+    }
+    puts "[llength $nets] signal nets with wires in the side margins"
+    if {[llength $nets]} {
+        utl::error FLW 21 "[llength $nets] nets have wires in the die's side margins: [lrange $nets 0 9]"
+    }
+}
