@@ -45,7 +45,10 @@ PART_INPUTS_8_eco3 := $(PART)/8_eco2.hash $(PART_COMMON) $(PART_SDC) flow/lib/ex
 PART_INPUTS_8_eco4 := $(PART)/8_eco3.hash $(PART_COMMON) $(PART_SDC) flow/lib/extract.tcl \
 	flow/lib/eco.tcl
 # The routed stage that the final stage reads: the detailed route, or an ECO.
-PART_FINAL_FROM := 8_eco3
+# Global routing now repairs with the margins that the first routed pass
+# measured, so the final stage reads the detailed route again; the ECO
+# rounds stay as targets for what that route still leaves.
+PART_FINAL_FROM := 8_droute
 PART_INPUTS_9_final := $(PART)/$(PART_FINAL_FROM).hash $(PART_COMMON) $(PART_SDC) flow/lib/final.tcl scripts/gds.sh
 PART_INPUTS_views := $(PART)/9_final.hash $(PART_COMMON) $(PART_SDC) flow/lib/views.tcl
 PART_INPUTS_views_early := $(PART)/7_groute.hash $(PART_COMMON) $(PART_SDC) flow/lib/views.tcl
