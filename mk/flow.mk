@@ -23,26 +23,14 @@ PART_INPUTS_6_cts := $(PART)/5_place.hash $(PART_COMMON) $(PART_SDC) flow/lib/ct
 	flow/cri_part/clock.tcl
 PART_INPUTS_7_groute := $(PART)/6_cts.hash $(PART_COMMON) $(PART_SDC) flow/lib/groute.tcl
 PART_INPUTS_8_droute := $(PART)/7_groute.hash $(PART_COMMON) flow/lib/droute.tcl
+# One ECO round on the routed block (runs/part_eco.rst, last run): slew, load,
+# setup and hold repair on the extracted wires; the nets that it changes and
+# those still over the slew limit are routed again on guides over their own
+# pins, with the die's side margins obstructed, every other wire kept. Three
+# rounds of earlier forms followed a detailed route that the global routing
+# stage had repaired without margins (runs/part_eco.rst, first to eighth
+# runs; their make targets are in the history before this one).
 PART_INPUTS_8_eco := $(PART)/8_droute.hash $(PART_COMMON) $(PART_SDC) flow/lib/extract.tcl \
-	flow/lib/eco.tcl
-# A second ECO round on the first one's extracted wires: the first round's
-# new routes left slew misses (runs/part_eco.rst, fourth run), which this
-# round repairs, routing again only the nets that it changes and those
-# that still break the slew limit.
-PART_INPUTS_8_eco2 := $(PART)/8_eco.hash $(PART_COMMON) $(PART_SDC) flow/lib/extract.tcl \
-	flow/lib/eco.tcl
-# A third round gives the nets that it changes guides over their own pins'
-# box instead of the detoured global routes of the second round
-# (runs/part_eco.rst, sixth run).
-PART_INPUTS_8_eco3 := $(PART)/8_eco2.hash $(PART_COMMON) $(PART_SDC) flow/lib/extract.tcl \
-	flow/lib/eco.tcl
-# A fourth round routes again, inside the core, the nets that the earlier
-# rounds drew into the die margins beside it, where the top has wires. Its
-# first run, routing only the changed nets, stalled at 296 violations along
-# the west edge of the core (runs/part_eco.rst, seventh run); the second
-# draws every wire again along its old guide, the margin nets in boxes 4 um
-# round their pins (eighth run). Twelve threads: nothing runs beside it.
-PART_INPUTS_8_eco4 := $(PART)/8_eco3.hash $(PART_COMMON) $(PART_SDC) flow/lib/extract.tcl \
 	flow/lib/eco.tcl
 # The routed stage that the final stage reads: the detailed route, or an ECO.
 # Global routing now repairs with the margins that the first routed pass
@@ -61,9 +49,6 @@ $(PART)/6_cts.hash: $(PART)/5_place.hash
 $(PART)/7_groute.hash: $(PART)/6_cts.hash
 $(PART)/8_droute.hash: $(PART)/7_groute.hash
 $(PART)/8_eco.hash: $(PART)/8_droute.hash
-$(PART)/8_eco2.hash: $(PART)/8_eco.hash
-$(PART)/8_eco3.hash: $(PART)/8_eco2.hash
-$(PART)/8_eco4.hash: $(PART)/8_eco3.hash
 $(PART)/9_final.hash: $(PART)/$(PART_FINAL_FROM).hash
 $(PART)/views.hash: $(PART)/9_final.hash
 $(PART)/views_early.hash: $(PART)/7_groute.hash
@@ -104,27 +89,10 @@ $(PART)/7_groute.odb: $(PART)/7_groute.hash $(PART)/6_cts.odb
 $(PART)/8_droute.odb: $(PART)/8_droute.hash $(PART)/7_groute.odb
 	$(call part_stage,8_droute,$(OPENROAD) flow/lib/droute.tcl)
 
-# Slew, load and hold repair on the extracted routed block, then a detailed
-# route of the whole block, each unchanged net along its old guide
-# (flow/lib/eco.tcl, runs/part_eco.rst). Six threads, as the other partition
-# stages.
+# Four threads, so that it fits beside the top's detailed route.
 $(PART)/8_eco.odb: $(PART)/8_eco.hash $(PART)/8_droute.odb
 	$(call part_stage,8_extract,STAGE=8_droute $(OPENROAD) flow/lib/extract.tcl)
-	$(call part_stage,8_eco,ECO_THREADS=6 ECO_ROUTE=all $(OPENROAD) flow/lib/eco.tcl)
-
-# The second round: four threads, so that it fits beside the top's detailed
-# route.
-$(PART)/8_eco2.odb: $(PART)/8_eco2.hash $(PART)/8_eco.odb
-	$(call part_stage,8_extract2,STAGE=8_eco $(OPENROAD) flow/lib/extract.tcl)
-	$(call part_stage,8_eco2,ECO_THREADS=4 ECO_ROUTE=changed ECO_REROUTE_SLEW=1 ECO_FROM=8_eco ECO_STAGE=8_eco2 $(OPENROAD) flow/lib/eco.tcl)
-
-$(PART)/8_eco3.odb: $(PART)/8_eco3.hash $(PART)/8_eco2.odb
-	$(call part_stage,8_extract3,STAGE=8_eco2 $(OPENROAD) flow/lib/extract.tcl)
-	$(call part_stage,8_eco3,ECO_THREADS=4 ECO_ROUTE=changed ECO_REROUTE_SLEW=1 ECO_GUIDES=bbox ECO_FROM=8_eco2 ECO_STAGE=8_eco3 $(OPENROAD) flow/lib/eco.tcl)
-
-$(PART)/8_eco4.odb: $(PART)/8_eco4.hash $(PART)/8_eco3.odb
-	$(call part_stage,8_extract4,STAGE=8_eco3 $(OPENROAD) flow/lib/extract.tcl)
-	$(call part_stage,8_eco4,ECO_THREADS=12 ECO_ROUTE=all ECO_REROUTE_SLEW=1 ECO_GUIDES=bbox ECO_KEEP_CORE=1 ECO_MARGIN_PAD=4 ECO_FROM=8_eco3 ECO_STAGE=8_eco4 $(OPENROAD) flow/lib/eco.tcl)
+	$(call part_stage,8_eco,ECO_THREADS=4 ECO_ROUTE=changed ECO_REROUTE_SLEW=1 ECO_GUIDES=bbox ECO_KEEP_CORE=1 $(OPENROAD) flow/lib/eco.tcl)
 
 $(PART)/9_final.gds: $(PART)/9_final.hash $(PART)/$(PART_FINAL_FROM).odb
 	$(call part_stage,9_final,FROM=$(PART_FINAL_FROM) $(OPENROAD) flow/lib/final.tcl)
@@ -145,7 +113,7 @@ $(PART)/views_early/cri_part.lef: $(PART)/views_early.hash $(PART)/7_groute.odb
 	$(call part_stage,views_early_typical,STAGE=7_groute CORNER=typical $(OPENROAD) flow/lib/views.tcl)
 
 .PHONY: cri_part-views-early cri_part-synth cri_part-floorplan cri_part-pdn cri_part-gplace cri_part-place cri_part-views \
-	cri_part-cts cri_part-groute cri_part-droute cri_part-eco cri_part-eco2 cri_part-eco3 cri_part-eco4 cri_part-final
+	cri_part-cts cri_part-groute cri_part-droute cri_part-eco cri_part-final
 cri_part-synth: $(PART)/1_synth.v
 cri_part-floorplan: $(PART)/2_floorplan.odb
 cri_part-pdn: $(PART)/3_pdn.odb
@@ -157,9 +125,6 @@ cri_part-cts: $(PART)/6_cts.odb
 cri_part-groute: $(PART)/7_groute.odb
 cri_part-droute: $(PART)/8_droute.odb
 cri_part-eco: $(PART)/8_eco.odb
-cri_part-eco2: $(PART)/8_eco2.odb
-cri_part-eco3: $(PART)/8_eco3.odb
-cri_part-eco4: $(PART)/8_eco4.odb
 cri_part-final: $(PART)/9_final.gds
 
 # port budgets
