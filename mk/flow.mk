@@ -89,10 +89,10 @@ $(PART)/7_groute.odb: $(PART)/7_groute.hash $(PART)/6_cts.odb
 $(PART)/8_droute.odb: $(PART)/8_droute.hash $(PART)/7_groute.odb
 	$(call part_stage,8_droute,$(OPENROAD) flow/lib/droute.tcl)
 
-# Four threads, so that it fits beside the top's detailed route.
+# Twelve threads: it runs after the top's detailed route.
 $(PART)/8_eco.odb: $(PART)/8_eco.hash $(PART)/8_droute.odb
 	$(call part_stage,8_extract,STAGE=8_droute $(OPENROAD) flow/lib/extract.tcl)
-	$(call part_stage,8_eco,ECO_THREADS=4 ECO_ROUTE=changed ECO_REROUTE_SLEW=1 ECO_GUIDES=bbox ECO_KEEP_CORE=1 $(OPENROAD) flow/lib/eco.tcl)
+	$(call part_stage,8_eco,ECO_THREADS=12 ECO_ROUTE=changed ECO_REROUTE_SLEW=1 ECO_GUIDES=bbox ECO_KEEP_CORE=1 $(OPENROAD) flow/lib/eco.tcl)
 
 $(PART)/9_final.gds: $(PART)/9_final.hash $(PART)/$(PART_FINAL_FROM).odb
 	$(call part_stage,9_final,FROM=$(PART_FINAL_FROM) $(OPENROAD) flow/lib/final.tcl)

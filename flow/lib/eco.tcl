@@ -280,6 +280,19 @@ foreach inst [$block getInsts] {
         $inst setPlacementStatus LOCKED
     }
 }
+# A site of room each side of every new or resized cell: a new cell that
+# abutted an old flop left the flop's SI pin with no access point, and the
+# detailed router stopped with DRT-1231 in its third pass (runs/part_eco.rst,
+# ninth run).
+set moving {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "LOCKED" && ![[$inst getMaster] isBlock]} {
+        lappend moving [$inst getName]
+    }
+}
+if {[llength $moving]} {
+    set_placement_padding -instances [get_cells $moving] -left 1 -right 1
+}
 detailed_placement
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
