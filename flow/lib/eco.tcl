@@ -294,6 +294,9 @@ if {[llength $moving]} {
     set_placement_padding -instances [get_cells $moving] -left 1 -right 1
 }
 detailed_placement
+if {[llength $moving]} {
+    set_placement_padding -instances [get_cells $moving] -left 0 -right 0
+}
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
         $inst setPlacementStatus PLACED
