@@ -259,8 +259,12 @@ if {[info exists ::env(ECO_KEEP_CORE)] && $::env(ECO_KEEP_CORE)} {
             }
         }
     }
+    # Signal layers only, as the routing stages' obstructions. (Obstructing
+    # M1 as well was not the cause of the DRT-1231 stop in the ninth run of
+    # runs/part_eco.rst: without it the run stopped on the same pin.)
     foreach layer [$tech getLayers] {
-        if {[$layer getType] ne "ROUTING" || [$layer getRoutingLevel] > $last_layer} {
+        if {[$layer getType] ne "ROUTING" || [$layer getRoutingLevel] > $last_layer
+            || [$layer getRoutingLevel] < $first_layer} {
             continue
         }
         lappend margin_obstructions [odb::dbObstruction_create $block $layer \
@@ -280,10 +284,10 @@ foreach inst [$block getInsts] {
         $inst setPlacementStatus LOCKED
     }
 }
-# A site of room each side of every new or resized cell: a new cell that
-# abutted an old flop left the flop's SI pin with no access point, and the
-# detailed router stopped with DRT-1231 in its third pass (runs/part_eco.rst,
-# ninth run).
+# A site of room each side of every new or resized cell, so that a new
+# cell does not take an old neighbour's pin access. (It did not cure the
+# DRT-1231 stop of the ninth run of runs/part_eco.rst, where no cell near
+# the pin had changed.)
 set moving {}
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] ne "LOCKED" && ![[$inst getMaster] isBlock]} {
