@@ -387,3 +387,48 @@ partition's earlier rounds existed (e853716, its revert 5364d02, and 6b65b66). E
 only under a variable that the earlier rounds' recipes do not set (``ECO_BLOCK_VIEWS``'s abstract
 swap, then ``ECO_MARGIN_PAD``), so the hashes of 8_eco, 8_eco2, 8_eco3, 9_final and the views
 were written again with make's own rule and their outputs touched, as before.
+
+Ninth run: one round on the margined flow's detailed route (stopped, DRT-1231)
+-------------------------------------------------------------------------------
+
+The flow now repairs at global routing with margins and keeps the partition's wires inside its
+core (runs/margin_rebuild.rst); its detailed route missed setup by 2.5 ps on one endpoint and slew
+on 33 pins at SS, with hold met. ``make cri_part-eco`` is now one round on that route
+(``ECO_ROUTE=changed``, ``ECO_REROUTE_SLEW=1``, ``ECO_GUIDES=bbox``, ``ECO_KEEP_CORE=1``); the
+targets of the three earlier rounds are gone from the make files.
+
+Repair on the extracted wires of 8_droute, the same in each attempt below:
+
+=====================================  ===========  ===========  ==============
+state                                  setup WNS    hold WNS     slew misses
+=====================================  ===========  ===========  ==============
+routed (8_droute), extracted           -2.5 ps      +23.0 ps     33
+after repair_design (30% margin)       +62.0 ps     +14.5 ps     15
+after hold repair (15 ps margin)       +62.0 ps     +16.4 ps     15
+=====================================  ===========  ===========  ==============
+
+repair_design resized 29 cells and added 136 buffers on 148 nets; hold repair added one buffer.
+The 15 pins still over the limit lie on 4 nets, which are routed again. 166 cells were new, resized
+or moved; 356 nets got box guides and 18,476 kept their wires and guides. No net had a wire in a
+side margin.
+
+Three attempts stopped in the detailed route's third pass with the same error, after 9,800 and
+1,807 violations (10,076 and 1,869 in the first, at four threads):
+
+::
+
+    [ERROR DRT-1231] Pin g_chan\[0\].u_chan.g_slot\[22\].head_q\[0\]$_SDFF_PN0_/SI does not have access point
+
+1. 3179d65, four threads.
+2. 50c0b88, twelve threads, with a site of padding round each new or resized cell while it is
+   legalised.
+3. 3a8a6bc's script (comments aside), the side margins obstructed on M2 to M6 only, as in the
+   routing stages, instead of M1 to M6.
+
+Neither change moved the stop. A probe session that ran the ECO script up to its detailed route
+showed that neither the flop (an SDFHx1 at (8.532, 24.300) um, far from the margins) nor any cell
+within 2 um of it had changed, and that its SI net (``net3929``, from ``hold3933`` to the flop and
+``_15578_``) kept its wires and guides. The router reaches the pin only when its third pass rips
+up that kept net, and the ECO's session has no access point for it, where the flow's detailed
+route had one. Why was not found. The final stage reads the detailed route (8_droute), and the
+partition's two misses stand in signoff/pending.

@@ -370,3 +370,30 @@ before the top level. A dash is a figure that the stage does not produce.
      - 0
      - 1,701 (360 at best)
      - not converged; final stays on 8_eco3
+   * - cri_part, make signoff from an empty build area, margins at global routing, wires kept in the core (Both levels rebuilt with margins)
+     - 29fa75c
+     - 9_final, GDS, sign-off (recorded on 3a8a6bc's pending rows)
+     - -2.5
+     - -2.5
+     - +3.9
+     - 0
+     - 0
+     - SIGNOFF OPEN, 25 passed; 18,137 cells, 58.3%; 33 slew pins
+   * - cri_top, make signoff from an empty build area on that partition (Both levels rebuilt with margins)
+     - 29fa75c
+     - 9_final, GDS, sign-off (recorded)
+     - +6.7
+     - 0
+     - -23.9
+     - 0
+     - 0
+     - SIGNOFF OPEN; lvs, macros, routing pass; 51,020 cells
+   * - cri_part, one ECO round on that route, three attempts (Partition: ninth run)
+     - 3179d65, 50c0b88, 3a8a6bc
+     - 8_eco, stopped in the detailed route's third pass (DRT-1231)
+     - +62.0
+     - 0
+     - +16.4
+     - -
+     - 1,807
+     - final stays on 8_droute

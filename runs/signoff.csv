@@ -5,34 +5,34 @@ cri_part,bench_cycles,2926
 cri_part,bench_lane_fill_rate,3.986
 cri_part,bench_sector_rate,3.996
 cri_part,bench_two_descriptor_rate,1
-cri_part,cell_area_um2,2249.9
+cri_part,cell_area_um2,2366.25
 cri_part,core_area_um2,6055.95
 cri_part,die_area_um2,6409.13
 cri_part,excepted_endpoints,0
 cri_part,exceptions,2
-cri_part,hold_slack_ns,0.014754
+cri_part,hold_slack_ns,0.003945
 cri_part,period_ns,1.25
-cri_part,power_mw,24.3846
-cri_part,setup_slack_ns,0.05009
+cri_part,power_mw,24.4355
+cri_part,setup_slack_ns,-0.002475
 cri_part,synth_cells,13114
 cri_part,timed_endpoints,9690
-cri_part,wire_length_um,179872
+cri_part,wire_length_um,184324
 cri_top,bench_channel_rate,1
 cri_top,bench_credit_latency,4
 cri_top,bench_cycles,2926
 cri_top,bench_lane_fill_rate,3.986
 cri_top,bench_sector_rate,3.996
 cri_top,bench_two_descriptor_rate,1
-cri_top,cell_area_um2,7193.06
+cri_top,cell_area_um2,7224.27
 cri_top,core_area_um2,43922.5
 cri_top,die_area_um2,44811.9
 cri_top,excepted_endpoints,1176
 cri_top,exceptions,14
-cri_top,hold_slack_ns,-0.0251
+cri_top,hold_slack_ns,-0.02393
 cri_top,max_delays_ns,1.25
 cri_top,period_ns,1.25
-cri_top,power_mw,116.772
-cri_top,setup_slack_ns,-0.050914
+cri_top,power_mw,116.984
+cri_top,setup_slack_ns,0.00669
 cri_top,synth_cells,43633
 cri_top,timed_endpoints,32236
-cri_top,wire_length_um,519954
+cri_top,wire_length_um,518937
