@@ -432,3 +432,10 @@ within 2 um of it had changed, and that its SI net (``net3929``, from ``hold3933
 up that kept net, and the ECO's session has no access point for it, where the flow's detailed
 route had one. Why was not found. The final stage reads the detailed route (8_droute), and the
 partition's two misses stand in signoff/pending.
+
+A fourth attempt, in a scratch build folder with 3a8a6bc's script (comments aside) and its recipe
+but ``ECO_ROUTE=all`` and eight threads (every wire drawn again, each unchanged net along its old
+guide), passed the third pass without the error: 10,095, 3,370, 2,659, 436, 181, 152, 143, 137,
+116 and 67 violations after ten passes (about 40 minutes). The router's next iteration ran for 30
+minutes without a line of output, and the run was stopped to end the session's work; nothing of it
+is in the build. Drawing every wire again is the form to take up next.
