@@ -82,8 +82,10 @@ Open, in the order of the next work:
 - The partition's ECO round (``make cri_part-eco``): its repair meets setup (+62.0 ps) and leaves
   15 slew pins on 4 nets, which it routes again, but its detailed route stopped three times in the
   third pass with DRT-1231, no access point on an unchanged flop's SI pin whose kept net the router
-  ripped up (runs/part_eco.rst, ninth run). Until it routes, the partition misses setup by 2.5 ps
-  on one endpoint and slew on 33 pins at SS (worst 0.53 ns).
+  ripped up (runs/part_eco.rst, ninth run). A trial that draws every wire again passed that pass
+  and reached 67 violations after ten passes before it was stopped; that form is next. Until an
+  ECO routes, the partition misses setup by 2.5 ps on one endpoint and slew on 33 pins at SS
+  (worst 0.53 ns).
 - The top's ECO (``make cri_top-eco``) on this layout, after the partition's: hold -23.9 ps at FF
   (227 endpoints, scan SI paths in the steering unit and u_cfg_sync), clock slew 77.3 ps at TT on 14
   pins, 20 slew pins at SS (worst 0.4525 ns). The top's global routing still skips hold repair
