@@ -101,6 +101,12 @@ set hold_margin 10
 # global routing, -50.9 ps routed, on the sector generator's walker entries)
 # and 166 pins over the slew limit (worst 0.439 ns) on nets that the repair
 # saw under it (runs/top_second_route.rst), so global routing repairs setup
-# with a 50 ps margin and slew and load with 20%.
-set groute_slew_margin 20
+# with a 50 ps margin and slew and load with 20%. On the routed top of
+# 8c6a4ba, 46 pins still read over the slew limit at SS. Over all input
+# pins, the routed slew came out 1.04 times the global routes' estimate at
+# the median and 1.58 times at the 99th percentile, so the margin is 40%
+# (the limit over 1.58 less 5%); the pins that miss lie further out, from
+# 1.2 to 2.9 times, and the setup stage's driver swaps take those
+# (flow/lib/vt_setup.tcl).
+set groute_slew_margin 40
 set groute_setup_margin 50

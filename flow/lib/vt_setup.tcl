@@ -21,6 +21,59 @@ proc endpoint_setup {pin} {
 puts [report_line "before the swaps"]
 set hold_floor [expr {min(0.0, [sta::worst_slack_cmd min])}]
 
+# Slew first: each pin over its slew limit on the extracted wires has the
+# driver of its net take the fastest flavour that it has. The routed top of
+# 8c6a4ba read 46 pins over the limit at SS on nets that global routing's
+# estimate put 1.2 to 2.9 times lower (far pins of long nets in the west end
+# of the corridor); the driver's flavour alone took the probe from 46 pins
+# (worst 0.394 ns) to 26 (0.373 ns). A swap is kept if the pin's slew falls
+# and hold stays above its floor; no wire moves.
+proc slew_violators {} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators
+    set text [sta::redirect_string_end]
+    set pins {}
+    foreach line [split $text \n] {
+        if {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} {
+            lappend pins $name
+        }
+    }
+    return [lsort -unique $pins]
+}
+set slew_swaps 0
+set slew_pins [sta::max_slew_violation_count]
+foreach pin_name [slew_violators] {
+    set pin [get_pins -quiet $pin_name]
+    if {![llength $pin]} {
+        utl::error FLW 21 "slew report names $pin_name, which is not a pin"
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {![llength $net]} {
+        continue
+    }
+    set driver [lindex [get_pins -quiet -of_objects $net -filter "direction==output"] 0]
+    if {$driver eq ""} {
+        continue
+    }
+    # the database's name, with its brackets escaped, names one cell
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(.*_ASAP7_75t_)(SL|L|R)$} $master -> stem flavour] || $flavour eq "SL"
+            || [[ord::get_db] findMaster ${stem}SL] eq "NULL"} {
+        continue
+    }
+    set before [get_property $pin slew_max]
+    replace_cell $name ${stem}SL
+    if {[get_property $pin slew_max] >= $before || [sta::worst_slack_cmd min] < $hold_floor} {
+        replace_cell $name $master
+        continue
+    }
+    incr slew_swaps
+}
+puts [format "slew: %d pins over the limit before, %d after, %d drivers swapped" \
+    $slew_pins [sta::max_slew_violation_count] $slew_swaps]
+
 # Paths are read by name first: a swap frees the timer's path objects. The
 # cells of each path are tried slowest first.
 set swaps 0
