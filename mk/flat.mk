@@ -64,3 +64,14 @@ test-flat-timing:
 	@! $(FLAT_TEST_RUN) --part-spef $(FLAT_TEST)/renamed.spef > $(FLAT_TEST)/renamed.out 2>&1
 	@grep -q "FLAT ERROR: read_spef reported 4 problems" $(FLAT_TEST)/renamed.out
 	@echo "test-flat-timing: every bad input failed as it should"
+
+# The top timed on the routed partition's views, as its sign-off sees it,
+# with the same port groups, and each group's slack set against the flat run's.
+ABSTRACT := build/abstract
+.PHONY: abstract-timing
+abstract-timing:
+	python3 scripts/flat_timing.py --out $(ABSTRACT) --abstract build/cri_part/views \
+	  --top-netlist $(FLAT_TOP_NETLIST) --top-spef $(FLAT_TOP_SPEF) \
+	  --source "the routed top's netlist and SPEF, the partition as its routed timing views"
+	python3 scripts/compare_abstract.py $(FLAT)/slacks.json $(ABSTRACT)/slacks.json > $(ABSTRACT)/compare.txt
+	cat $(ABSTRACT)/compare.txt

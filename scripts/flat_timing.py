@@ -46,6 +46,7 @@ def run_session(args, corner, mode, groups):
                FLAT_TOP_SPEF=args.top_spef,
                FLAT_CLOCKS=args.clocks,
                FLAT_GROUPS=tcl_list(groups),
+               FLAT_ABSTRACT=args.abstract or "",
                FLAT_RESULTS=str(results_path))
     command = ["sta", "-no_init", "-no_splash", "-threads", str(THREADS), "-exit", "scripts/flat_timing.tcl"]
     print(f"flat timing: {name} ...", flush=True)
@@ -118,7 +119,8 @@ def worst(values):
 def summary(data, groups):
     """Plain text tables of the results."""
     sessions = data["sessions"]
-    lines = [f"Flat timing of cri_top, {data['source']}", ""]
+    title = "Timing of cri_top on the partition's views" if data["inputs"].get("abstract") else "Flat timing of cri_top"
+    lines = [f"{title}, {data['source']}", ""]
     lines.append(f"{'corner':8s} {'mode':6s} {'setup WNS':>10s} {'setup TNS':>11s} {'hold WNS':>9s} {'hold TNS':>10s}"
                  f" {'unclocked':>9s} {'time (s)':>8s} {'memory (MB)':>11s}")
     for name, session in sessions.items():
@@ -209,6 +211,9 @@ def main():
     parser.add_argument("--modes", nargs="+", default=["func", "shift"])
     parser.add_argument("--source", default="the routed netlists and extracted SPEF of both levels",
                         help="what the inputs are, for the reports")
+    parser.add_argument("--abstract", metavar="VIEWS",
+                        help="time the top on the partition's timing views in VIEWS (cri_part_CORNER.lib)"
+                             " in place of its netlist and SPEF")
     parser.add_argument("--dev-inputs", metavar="STAGE", dest="stage",
                         help="only write both levels' netlists and estimated SPEF from STAGE.odb into --out")
     args = parser.parse_args()
@@ -223,11 +228,14 @@ def main():
     source = args.source
     if not args.part_spef and not args.top_spef:
         source += ", read without parasitics"
+    if args.abstract:
+        args.part_netlist = ""
+        args.part_spef = ""
     data = {
         "source": source,
         "clocks": args.clocks,
         "inputs": {"part_netlist": args.part_netlist, "top_netlist": args.top_netlist,
-                   "part_spef": args.part_spef, "top_spef": args.top_spef},
+                   "part_spef": args.part_spef, "top_spef": args.top_spef, "abstract": args.abstract or ""},
         "instances": INSTANCES,
         "modes": args.modes,
         "sessions": {},

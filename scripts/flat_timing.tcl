@@ -1,4 +1,6 @@
-# Flat timing of cri_top with its four partitions, one corner and mode a session (sta)
+# Flat timing of cri_top with its four partitions, one corner and mode a session (sta).
+# With FLAT_ABSTRACT set to a folder of the partition's timing views, the top
+# is timed on the view of that corner instead, as the top's sign-off sees it.
 source flow/lib/platform.tcl
 source flow/cri_part/setup.tcl
 set part_flavours $vt_list
@@ -26,14 +28,20 @@ proc elapsed {step} {
 set start [clock milliseconds]
 
 # inputs
+set abstract [expr {[info exists ::env(FLAT_ABSTRACT)] && $::env(FLAT_ABSTRACT) ne ""}]
 set netlists [list $::env(FLAT_PART_NETLIST) $::env(FLAT_TOP_NETLIST)]
 set part_spef $::env(FLAT_PART_SPEF)
 set top_spef $::env(FLAT_TOP_SPEF)
+set macro_libs [list $lib_dir/fakeregfile_128x64.lib $lib_dir/fakeregfile_64x64.lib]
+if {$abstract} {
+    set netlists [list $::env(FLAT_TOP_NETLIST)]
+    set part_spef ""
+    lappend macro_libs $::env(FLAT_ABSTRACT)/cri_part_$corner.lib
+}
 set parasitics [expr {$part_spef ne "" || $top_spef ne ""}]
-if {$parasitics && ($part_spef eq "" || $top_spef eq "")} {
+if {!$abstract && $parasitics && ($part_spef eq "" || $top_spef eq "")} {
     fail "give both levels' SPEF or neither"
 }
-set macro_libs [list $lib_dir/fakeregfile_128x64.lib $lib_dir/fakeregfile_64x64.lib]
 set libs [concat [kit_libs $corner $flavours] $macro_libs]
 foreach file [concat $libs $netlists $part_spef $top_spef] {
     if {![file readable $file]} {
@@ -42,8 +50,8 @@ foreach file [concat $libs $netlists $part_spef $top_spef] {
 }
 result input corner $corner
 result input mode $mode
-result input part_netlist [lindex $netlists 0]
-result input top_netlist [lindex $netlists 1]
+result input part_netlist [expr {$abstract ? "timing view $::env(FLAT_ABSTRACT)/cri_part_$corner.lib" : [lindex $netlists 0]}]
+result input top_netlist [lindex $netlists end]
 result input part_spef $part_spef
 result input top_spef $top_spef
 result input clocks $::env(FLAT_CLOCKS)
@@ -71,8 +79,11 @@ if {$failed || $message ne "1"} {
 }
 foreach instance $instances {
     set cell [get_cells -quiet $instance]
-    if {![llength $cell] || [get_property $cell ref_name] ne "cri_part" || ![get_property $cell is_hierarchical]} {
-        fail "$instance is not a linked instance of the cri_part netlist"
+    if {![llength $cell] || [get_property $cell ref_name] ne "cri_part"} {
+        fail "$instance is not an instance of cri_part"
+    }
+    if {$abstract ? [get_property $cell liberty_cell] eq "NULL" : ![get_property $cell is_hierarchical]} {
+        fail "$instance is not linked to the cri_part [expr {$abstract ? {timing view} : {netlist}}]"
     }
 }
 set partitions 0
@@ -113,8 +124,10 @@ if {$parasitics} {
     sta::redirect_string_begin
     set failed [catch {
         read_spef $top_spef
-        foreach instance $instances {
-            read_spef -path $instance $part_spef
+        if {!$abstract} {
+            foreach instance $instances {
+                read_spef -path $instance $part_spef
+            }
         }
     } message]
     set spef_log [sta::redirect_string_end]
@@ -331,14 +344,19 @@ foreach {label ports} $::env(FLAT_GROUPS) {
         }
         set pins [get_pins [dict keys $names]]
         result pins $label $instance [llength $pins]
-        result group $label $instance setup {*}[worst -through $pins -path_delay max]
-        result group $label $instance hold {*}[worst -through $pins -path_delay min]
+        # On the view an input pin ends its paths, with its setup and hold arcs.
+        set through -through
+        if {$abstract && [get_property [lindex $pins 0] direction] eq "input"} {
+            set through -to
+        }
+        result group $label $instance setup {*}[worst $through $pins -path_delay max]
+        result group $label $instance hold {*}[worst $through $pins -path_delay min]
     }
 }
 elapsed groups
 
-# inside each partition
-foreach instance $instances {
+# inside each partition, which the view leaves out
+foreach instance [expr {$abstract ? {} : $instances}] {
     set cells [get_cells $instance/*]
     result internal $instance setup {*}[worst -from $cells -to $cells -path_delay max]
     result internal $instance hold {*}[worst -from $cells -to $cells -path_delay min]
