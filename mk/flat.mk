@@ -75,3 +75,12 @@ abstract-timing:
 	  --source "the routed top's netlist and SPEF, the partition as its routed timing views"
 	python3 scripts/compare_abstract.py $(FLAT)/slacks.json $(ABSTRACT)/slacks.json > $(ABSTRACT)/compare.txt
 	cat $(ABSTRACT)/compare.txt
+
+# The comparison refuses a flat run given as the views' run, and the reverse.
+.PHONY: test-abstract-timing
+test-abstract-timing:
+	@! python3 scripts/compare_abstract.py $(FLAT)/slacks.json $(FLAT)/slacks.json > $(ABSTRACT)/swap.out 2>&1
+	@grep -q "is not a run on the partition's views" $(ABSTRACT)/swap.out
+	@! python3 scripts/compare_abstract.py $(ABSTRACT)/slacks.json $(ABSTRACT)/slacks.json > $(ABSTRACT)/swap2.out 2>&1
+	@grep -q "is not a flat run" $(ABSTRACT)/swap2.out
+	@echo "test-abstract-timing: both swapped inputs failed as they should"
