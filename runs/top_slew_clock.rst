@@ -99,7 +99,27 @@ layout:
   the pin-to-register data 38.9 ps). write_timing_model applies no timing derate: a view written
   with the clock's early derate at 1.05 or at 0.95 had the same arcs to the last digit.
 
-This is larger than the 5 ps margin that the final budgets take (document Port budgets), so it is a finding
-against the views, open: the views' input hold arcs leave out the derate on the partition's own
-clock and its input slew. Until they carry it, the flat run, not the top's sign-off, is the check
-of hold at the partition inputs.
+This is larger than the 5 ps margin that the final budgets take (document Port budgets), so it
+is a finding against the views. Fix (flow/lib/views.tcl): after write_timing_model, each input's
+setup and hold arcs are measured again in the same session with the block's derates, as paths from
+the pin launched at the clock edge, with the clock uncertainty set to 0 since the level above adds
+its own. On the same routed partition this raised every input arc by 9.4 to 13.4 ps (1,200 arcs a
+view), and against the same flat run:
+
+=========================  =======================  =======================
+hold, worst instance       views before             views measured again
+=========================  =======================  =======================
+credits                    +27.2 ps over flat       +16.7 ps over flat
+requests                   +14.9 ps                 +2.6 ps
+configuration              +15.0 ps                 +3.3 ps
+scan (input)               +10.9 ps                 +0.8 ps
+broadcasts                 -7.8 ps                  -19.6 ps
+resets                     -4.4 ps                  -16.5 ps
+=========================  =======================  =======================
+
+Of the 16.7 ps left at the credits, 10.2 ps are the budget reference (flat timing's choice, not
+the view's), and the rest is the partition clock pin's slew, which the view takes as 0 and the
+routed top gives as 44.6 ps at FF. On input setup the views still read 16 to 84 ps more slack than
+flat, with at least 460 ps to spare on every group. Outputs were not changed: their hold reads
+within 1.3 ps of flat once the reference is taken out. The views in the sign-off of this session's
+clean run were written before this fix.
