@@ -5,18 +5,18 @@ cri_part,bench_cycles,2926
 cri_part,bench_lane_fill_rate,3.986
 cri_part,bench_sector_rate,3.996
 cri_part,bench_two_descriptor_rate,1
-cri_part,cell_area_um2,2232.61
+cri_part,cell_area_um2,2241.51
 cri_part,core_area_um2,6515.51
 cri_part,die_area_um2,6881.76
 cri_part,excepted_endpoints,0
 cri_part,exceptions,2
-cri_part,hold_slack_ns,0.004156
+cri_part,hold_slack_ns,0.002698
 cri_part,period_ns,1.25
-cri_part,power_mw,24.369
-cri_part,setup_slack_ns,0.151921
+cri_part,power_mw,24.3734
+cri_part,setup_slack_ns,0.097531
 cri_part,synth_cells,13114
 cri_part,timed_endpoints,9690
-cri_part,wire_length_um,167404
+cri_part,wire_length_um,168626
 cri_top,bench_channel_rate,1
 cri_top,bench_credit_latency,4
 cri_top,bench_cycles,2926
