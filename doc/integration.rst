@@ -243,11 +243,13 @@ registers against the top's latency.
        of its address registers.
    * - top tree at the partition clock pins
      - about 166 ps (run record Top: first pass to global routing)
-     - (figure from the signed-off layout)
+     - not yet read on the signed-off layout
    * - top latency, ``clk`` pin to registers
      - 499 ps, skew 112 ps, port skew 26 ps (run record Top: second route, on the descriptor tables'
        own clock buffers)
-     - (figure from the signed-off layout)
+     - mean 498.8 ps, skew 136.5 ps, port skew 33.7 ps at SS (top sign-off of the layout of
+       1cd39f4, run record make signoff from a clean checkout); the partition's registers at a
+       mean of 296.8 ps from its pin, skew 81.3 ps, port skew 45.2 ps (its sign-off, same layout)
 
 
 Resets
@@ -393,6 +395,24 @@ so the top's signals cross a partition only on M7.
 
 Flat timing of the top with all four partitions, on both levels' netlists and SPEF in both modes
 at the slow and fast corners, checks what the views leave out across the boundary.
+
+``make abstract-timing`` times the top on the views with the same port groups as the flat run, at
+SS and FF in both modes, and sets each group's worst slack against the flat one. On the routed
+layouts of accb2bb (partition) and 8c6a4ba (top), with views whose input arcs are measured with the
+partition's derates (flow/lib/views.tcl, 2a0001c), the views read within 3.3 ps of flat on the hold
+of requests, configuration and scan inputs, and 16.5 to 19.6 ps less hold slack than flat on
+broadcasts and resets. At the credit inputs they read 16.7 ps more (+8.9 ps against -7.8 ps): 10.2
+ps of it is the port budget's reference, which flat timing takes over all registers of both levels
+and the top alone over its own, and the rest is the partition clock pin's slew, which the views
+take as 0. On input setup the views read 16 to 84 ps more slack than flat, with at least 460 ps to
+spare on every group; outputs read within 1.3 ps of flat in hold once the reference is taken out,
+and 13.6 ps less in setup. The views leave out every path inside the partition, the scan shift
+mode and the slew of the partition's clock pin; the flat run is the check of hold at the partition
+inputs (run record Top: slew, clock slew and port skew). On the signed-off layout of 1cd39f4, in
+functional mode, the views written by the current flow read hold within 4.0 ps of flat at
+requests, configuration and scan inputs, 14.5 ps more than flat at the credits (+14.3 ps against
+-0.2 ps on ``u_part_se``) and about 14 ps less at broadcasts and resets; input setup up to 53.3 ps
+more (run record make signoff from a clean checkout).
 
 
 Port budgets

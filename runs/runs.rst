@@ -424,3 +424,21 @@ before the top level. A dash is a figure that the stage does not produce.
      - -
      - -
      - credits' hold sets the final budgets
+   * - cri_part by make signoff from a clean checkout, final budgets (make signoff from a clean checkout)
+     - 1cd39f4
+     - 9_final, GDS, sign-off (recorded)
+     - +97.5
+     - 0
+     - +2.7
+     - 0
+     - 0
+     - SIGNOFF PASS, 27 passed; 16,405 cells, 52.3%
+   * - cri_top by the same run: trunks buffered, leaves split, slew margin 40%, driver swaps (make signoff from a clean checkout)
+     - 1cd39f4
+     - 9_final, GDS, sign-off (recorded)
+     - +22.9
+     - 0
+     - +8.0
+     - 0
+     - 0
+     - SIGNOFF PASS, 28 passed; 52,600 cells
