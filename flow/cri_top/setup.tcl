@@ -96,6 +96,20 @@ set place_density 0.62
 # repair
 set hold_margin 10
 
+# Hold at the partitions' inputs
+# The top sees each partition through its views. Flat timing of the routed
+# top of 1cd39f4 read the credit inputs 14.5 ps worse in hold than the views
+# did (u_part_se: -0.2 ps flat, +14.3 ps on the views; runs record make
+# signoff from a clean checkout). The views now take the slew of the
+# partition's clock pin, worth 9.25 ps of every input hold arc at FF
+# (flow/lib/views.tcl). What they can't take is the port budgets' reference,
+# the register nearest the mean clock arrival: flat timing takes the mean over
+# the registers of both levels (285.3 ps at FF), the top alone over its own
+# (293.8 ps), so an input port's data comes 8.5 ps earlier flat. The flow
+# repairs hold at the partitions' clock pins with 10 ps more uncertainty than
+# the SDC's 8 ps; sign-off reads the SDC alone.
+set flow_hold_uncertainty {u_part_*/clk 18}
+
 # At global routing the repair works on the global routes' estimate. On the
 # top of ab4fa99 the detailed route read setup 50.9 ps worse at SS (0.0 ps at
 # global routing, -50.9 ps routed, on the sector generator's walker entries)

@@ -18,8 +18,9 @@ write_spef $build/9_final.spef
 foreach corner {slow fast} {
     read_spef -corner $corner $build/9_final.spef
 }
-# the SDC after the parasitics, as in the global routing stage
-read_constraints
+# the SDC after the parasitics, as in the global routing stage; the report
+# reads the SDC without the flow's hold margins
+read_constraints 0
 
 # The scan enable is held at 0 here, as in the functional sign-off mode.
 foreach port $flow_free_ports {

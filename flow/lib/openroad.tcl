@@ -48,7 +48,11 @@ proc save_stage {name} {
 # since they switch only for scan shift, their setup is timed at the shift
 # period. Their own hold is left to the tester: the scan enable reaches both
 # of the top's clocks, where a hold multicycle read -19 ns across them.
-proc read_constraints {} {
+#
+# A level may name clock pins whose hold checks the flow repairs with more
+# uncertainty than the SDC's (flow_hold_uncertainty: pin pattern, ps). The
+# flow's final report reads the SDC alone (margins 0).
+proc read_constraints {{margins 1}} {
     global func_sdc flow_free_ports clock_period shift_period
     utl::teeStringBegin
     source $func_sdc
@@ -62,6 +66,16 @@ proc read_constraints {} {
         unset_case_analysis [get_ports $port]
         set_multicycle_path -setup $cycles -from [get_ports $port]
         set_false_path -hold -from [get_ports $port]
+    }
+    if {$margins && [info exists ::flow_hold_uncertainty]} {
+        dict for {pattern value} $::flow_hold_uncertainty {
+            set pins [get_pins $pattern]
+            if {![llength $pins]} {
+                utl::error FLW 25 "flow_hold_uncertainty: $pattern matches no pin"
+            }
+            set_clock_uncertainty -hold $value $pins
+            puts "flow hold uncertainty: $value ps at [llength $pins] pins ($pattern)"
+        }
     }
 }
 

@@ -39,6 +39,18 @@ if {$stage eq "9_final"} {
 }
 source $func_sdc
 
+# The partition's clock pin
+# With no driver the clock pin would take a step, while the top delivers a
+# slow edge there: on the routed top of 1cd39f4 the partition clock pins read
+# up to 64.5 ps of slew at SS, 53.8 ps at TT and 49.3 ps at FF (u_part_se,
+# on a leaf buffer 15 ps of wire away). The first clock buffers' delays, and
+# with them every arc of the view, depend on it: a view taken at a step gave
+# the credit inputs 14.5 ps more hold slack than flat timing of that layout
+# (runs record make signoff from a clean checkout). The views take the worst
+# pin's slew of their corner (ps).
+set views_clock_slew {slow 64.5 typical 53.8 fast 49.3}
+set_input_transition [dict get $views_clock_slew $corner] [get_ports $clock_port]
+
 file mkdir $build/$folder
 set lib_file $build/$folder/${design}_$corner.lib
 write_timing_model -library_name ${design}_$corner -cell_name $design $lib_file
