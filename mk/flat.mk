@@ -16,6 +16,15 @@ FLAT_ARGS = --part-netlist $(FLAT_PART_NETLIST) --top-netlist $(FLAT_TOP_NETLIST
 flat-timing:
 	python3 scripts/flat_timing.py --out $(FLAT) $(FLAT_ARGS)
 
+# Flat timing measures; this judges its result: setup and hold met at SS and
+# FF in both modes, across every partition's edge and inside each.
+.PHONY: check-flat test-check-flat
+check-flat:
+	python3 scripts/check_flat.py $(FLAT)/slacks.json
+
+test-check-flat:
+	bash tests/flat/test_check_flat.sh
+
 # Before the routed netlists exist: both levels' placed netlists, with wires
 # estimated from placement and ideal clocks, in build/flat/dev.
 FLAT_DEV := $(FLAT)/dev

@@ -10,7 +10,7 @@ signoff:
 	  check-slvt-part check-slvt-top test-check-slvt \
 	  check-floorplan-part-final cri_top-check-floorplan test-check-floorplan test-check-floorplan-top \
 	  sim check-targets test-check-targets \
-	  flat-timing" \
+	  flat-timing check-flat test-check-flat" \
 	OWN_CHECK_VARS="$(FINAL_DBS)" bash scripts/signoff_all.sh
 
 scan-flush-part-final:
