@@ -145,10 +145,13 @@ trigger during a copy marks one further copy pending, and several triggers merge
 On the core side every copy loads masks and limits together. A copy that carries a mask commit first
 closes the intake and waits until no slot is allocated, so no descriptor is ever walked with a mix of
 old and new masks. Any other copy loads at once, which is safe because its masks equal those already
-loaded, except after a core reset, when no slot is allocated anyway. The request, acknowledge and
-pending flag on the ``pclk`` side are not cleared by an APB reset while a copy is in flight. The copy
-completes and the reset's own copy follows it. Clearing them mid-copy would let the holding register
-reload while the core is still sampling it.
+loaded, except after a core reset, when no slot is allocated anyway. The plan was that the request,
+acknowledge and pending flag on the ``pclk`` side are not cleared by an APB reset while a copy is in
+flight, so that the copy completes and the reset's own copy follows it. The frozen RTL does not do
+this: ``cri_cfg_sync`` clears the request and the pending flags on an APB reset, so an APB reset
+during a mask commit's drain drops the commit. That is an open failure (bench check
+``apb_reset_drain``; document Verification, section Open failures). The quiet count before the next
+launch keeps a late acknowledge of the dropped copy from being taken for the next one.
 
 
 Partition
@@ -574,7 +577,8 @@ specification, section Resets at the ports.
    * - ``presetn`` (APB)
      - APB registers to their reset values. The first copy after it carries the reset masks as a
        commit, so it drains the slots before they load
-     - all core state. A copy in flight completes first.
+     - all core state. A copy in flight was to complete first; the frozen RTL drops it (open
+       failure ``apb_reset_drain``, section Configuration).
 
 The link reset is asserted together with the crossbar's buffers and at power-up. Requests held by
 the crossbar, and any dropped as the link reset takes effect, are lost with it. Their slots still
