@@ -243,13 +243,18 @@ registers against the top's latency.
        of its address registers.
    * - top tree at the partition clock pins
      - about 166 ps (run record Top: first pass to global routing)
-     - not yet read on the signed-off layout
+     - not read on the signed-off layout; on the routed top of d430420, which is not signed off,
+       ``u_part_se``'s pin at 132.0 ps at FF with 46.6 ps of slew (run record Views with the clock
+       pin's slew)
    * - top latency, ``clk`` pin to registers
      - 499 ps, skew 112 ps, port skew 26 ps (run record Top: second route, on the descriptor tables'
        own clock buffers)
      - mean 498.8 ps, skew 136.5 ps, port skew 33.7 ps at SS (top sign-off of the layout of
        1cd39f4, run record make signoff from a clean checkout); the partition's registers at a
-       mean of 296.8 ps from its pin, skew 81.3 ps, port skew 45.2 ps (its sign-off, same layout)
+       mean of 296.8 ps from its pin, skew 81.3 ps, port skew 45.2 ps (its sign-off, same layout).
+       On d430420's layout, whose views take the clock pin's slew, the top's mean is 522.0 ps,
+       skew 130.4 ps, port skew 42.1 ps (top not signed off; run record Views with the clock
+       pin's slew)
 
 
 Resets
@@ -388,7 +393,12 @@ output of each output, the pin capacitances, and the clock pin's insertion delay
 longest clock tree paths), which the top's tree balances. Every partition port is registered at the
 partition edge, so the view has no path through the block. It leaves out the paths inside the
 partition, which its own sign-off covers, the scan shift mode (the views are written with
-``scan_en`` at 0), and the driving cells of its inputs. The queue macros' arcs come from
+``scan_en`` at 0), and the driving cells of its inputs. The clock pin is taken with the slew that
+the top delivers, the worst partition pin of the routed top of 1cd39f4 at each corner (64.5 ps at
+SS, 53.8 ps at TT, 49.3 ps at FF; flow/lib/views.tcl): against views taken at a step it adds 9.25
+ps to every input hold arc and 9.7 to 11.8 ps to the insertion delay at FF, and 17.7 and 17.4 to
+19.0 ps at SS. A chip that delivers a sharper edge at the pin gets views on the safe side for
+input hold and output setup, and not for input setup and output hold. The queue macros' arcs come from
 typical-only abstract models, so every corner's macro timing is an estimate. The LEF abstract
 obstructs the whole block on every layer that the block uses (M1 to M6 and the vias between them),
 so the top's signals cross a partition only on M7.
@@ -403,16 +413,26 @@ partition's derates (flow/lib/views.tcl, 2a0001c), the views read within 3.3 ps 
 of requests, configuration and scan inputs, and 16.5 to 19.6 ps less hold slack than flat on
 broadcasts and resets. At the credit inputs they read 16.7 ps more (+8.9 ps against -7.8 ps): 10.2
 ps of it is the port budget's reference, which flat timing takes over all registers of both levels
-and the top alone over its own, and the rest is the partition clock pin's slew, which the views
-take as 0. On input setup the views read 16 to 84 ps more slack than flat, with at least 460 ps to
+and the top alone over its own, and the rest is the partition clock pin's slew, which those views
+took as 0. On input setup the views read 16 to 84 ps more slack than flat, with at least 460 ps to
 spare on every group; outputs read within 1.3 ps of flat in hold once the reference is taken out,
-and 13.6 ps less in setup. The views leave out every path inside the partition, the scan shift
+and 13.6 ps less in setup. Those views left out every path inside the partition, the scan shift
 mode and the slew of the partition's clock pin; the flat run is the check of hold at the partition
 inputs (run record Top: slew, clock slew and port skew). On the signed-off layout of 1cd39f4, in
-functional mode, the views written by the current flow read hold within 4.0 ps of flat at
+functional mode, the views of 2a0001c read hold within 4.0 ps of flat at
 requests, configuration and scan inputs, 14.5 ps more than flat at the credits (+14.3 ps against
 -0.2 ps on ``u_part_se``) and about 14 ps less at broadcasts and resets; input setup up to 53.3 ps
 more (run record make signoff from a clean checkout).
+
+With the views that take the clock pin's slew, on the layout of d430420 (run record Views with the
+clock pin's slew), functional mode: the views read 5.7 to 21.0 ps less hold slack than flat at
+requests, broadcasts, configuration, resets and scan inputs, and 10.3 ps more at the credits, the
+port budgets' reference (flat timing takes it over both levels' registers, 8.5 ps earlier at FF
+than the top alone); on the outputs they read 5.4 to 15.8 ps more hold slack than flat, and flat
+still meets hold there by at least 22.0 ps. The top's flow therefore repairs hold at the partition
+clock pins with 10 ps more uncertainty than the SDC (flow/cri_top/setup.tcl); on that layout flat
+timing meets setup and hold at every partition port group (credits +10.1 ps, configuration +2.9
+ps), while the top's sign-off on the views reads -3.0 ps at one configuration input.
 
 
 Port budgets

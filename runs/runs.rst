@@ -442,3 +442,30 @@ before the top level. A dash is a figure that the stage does not produce.
      - 0
      - 0
      - SIGNOFF PASS, 28 passed; 52,600 cells
+   * - cri_part by make signoff from a clean checkout, views with the clock pin's slew (Views with the clock pin's slew)
+     - d430420
+     - 9_final, GDS, sign-off
+     - +97.5
+     - 0
+     - +2.7
+     - 0
+     - 0
+     - SIGNOFF PASS, 28 passed; 16,405 cells, 52.3%; the same layout as 1cd39f4's
+   * - cri_top by the same run, 18 ps hold uncertainty at the partition clock pins in the flow (Views with the clock pin's slew)
+     - d430420
+     - 9_final, GDS, sign-off (recorded)
+     - +7.0
+     - 0
+     - -3.0
+     - 0
+     - 0
+     - SIGNOFF FAIL: hold on 2 endpoints, 32 slew pins at SS; 53,112 cells
+   * - flat timing of the four instances on that layout (Views with the clock pin's slew)
+     - d430420
+     - flat, SS and FF, both modes
+     - +4.3
+     - 0
+     - -2.6
+     - -
+     - -
+     - every partition port group met; the miss is at the top's own input ports

@@ -10,17 +10,19 @@ doc/interface.rst.
 
 ![cri_top routed: the spine's cells by unit in the corridor, the two descriptor tables, the four partitions, the channels and the empty notch](runs/cri_top_route.png)
 
-Both levels read SIGNOFF PASS on one layout, which ``make signoff`` built from a clean checkout of
-1cd39f4 in an empty build area (runs/clean_signoff.rst): cri_part with 27 passed and cri_top with
-28, levels included. In that run both layouts and the own checks passed and the two sign-off steps
-failed only on items that a new layout moves: the recorded figures (``record``) and, at the top,
-two pending rows under which nothing failed any more. Both levels were then run again on the same
-layout with ``--record``, with those rows removed (891ee6a), and passed. Flat timing of that layout meets setup (+22.9 ps at SS) but
-not hold: -9.1 ps at FF at ``u_part_se``'s configuration inputs and -0.2 ps at its credits, which the
-top's hold repair did not see on views that left out the partition's derates. The partition
-views that the top was timed with predate the views' re-measured input arcs (2a0001c), so the next
-``make signoff`` rebuilds the views and the top's last stages; release 1.0 waits for that run.
-signoff/pending lists the one miss that stays (the bench's open run). The RTL is frozen at d3a516c.
+Both levels last read SIGNOFF PASS together on the layout that ``make signoff`` built from a clean
+checkout of 1cd39f4 (runs/clean_signoff.rst; cri_part 27 passed, cri_top 28, levels included), but
+flat timing of that layout missed hold at ``u_part_se``'s inputs (-9.1 ps configuration, -0.2 ps
+credits). The current flow (d430420) writes the partition's views with the clock pin's slew and
+repairs the top's hold at the partition clock pins with 10 ps more margin. ``make signoff`` from a
+clean checkout of d430420 (16:35 to 20:39 UTC on 2026-12-24, 14,628 s, runs/release_attempt.rst)
+closed the partition inputs in flat timing (credits +10.1 ps, configuration +2.9 ps) and signed off
+the same partition layout again (SIGNOFF PASS, 28 passed), but the top on it reads SIGNOFF OPEN:
+hold -3.0 ps at FF on two endpoints into ``u_part_se/credit_limit[4]`` and 32 pins over the slew
+limit on four long nets, both listed in signoff/pending. ``make check-flat`` fails that layout's
+flat run on -2.6 ps of hold at the top's own input ports. Release 1.0 is not made: it needs a
+layout where both levels pass and the flat check passes. The pictures show the layout of 1cd39f4.
+The RTL is frozen at d3a516c.
 
 ![cri_part routed: cells by channel slice and unit, the four queue macros and the pins](runs/cri_part_route.png)
 
@@ -38,6 +40,9 @@ signoff/pending lists the one miss that stays (the bench's open run). The RTL is
 | core clock, partition | 1.25 ns at SS with OCV | routed: setup +97.5 ps at SS, hold +2.7 ps at FF; SIGNOFF PASS | partition sign-off (--record), runs/clean_signoff.rst, make signoff at 1cd39f4 |
 | core clock, top | as above | routed: setup +22.9 ps at SS, hold +8.0 ps at FF; SIGNOFF PASS | top sign-off (--record), runs/clean_signoff.rst, make signoff at 1cd39f4 |
 | slew, clock slew, port skew, top | 0.32 ns; 60 ps at TT; 62.5 ps | worst 0.3187 ns at SS, 0 pins over; 42.5 ps; 33.7 ps at SS | top sign-off, runs/clean_signoff.rst, 1cd39f4 |
+| core clock, top, current flow | as above | routed: setup +7.0 ps at SS, hold -3.0 ps at FF on 2 endpoints; not signed off | top sign-off, runs/release_attempt.rst, make signoff at d430420 |
+| slew, clock slew, port skew, top, current flow | as above | 32 pins over at SS, worst 0.4523 ns; 47.1 ps; 42.1 ps at SS | top sign-off, runs/release_attempt.rst, d430420 |
+| flat timing, both levels' SPEF | setup and hold met at SS and FF, both modes | 1cd39f4: setup +22.9 ps, hold -9.1 ps; d430420: setup +4.3 ps, hold -2.6 ps (the top's input ports; every partition port group met) | make flat-timing in make signoff; make check-flat by hand on d430420's run |
 | partition utilisation with macros | 52% | 52.3% routed, die 6,882 um2 (goal at most 7,200) | make check-floorplan-part-final in make signoff, 1cd39f4 |
 | SLVT share of cells | at most 32% | partition 16.4% routed (2,689 of 16,405), top 15.4% (8,107 of 52,600) | make check-slvt-part and check-slvt-top in make signoff, 1cd39f4 |
 | partition cells | about 20,000 | 16,405 placed (13,114 synthesised) | partition sign-off, make signoff at 1cd39f4 |
@@ -69,25 +74,29 @@ from it (Port budgets); the timing of the top on the partition's views against f
 (``make abstract-timing``); ``make handoff`` and its manifest; the integration notes; the
 project's own checks, each seen to fail on a bad input (the four-state reset check, the scan flush
 through every chain, the SLVT share, both floorplan checks, the targets check, the abstract
-comparison). CI (.ci/run) runs the bench, coverage and mutants through sign-off, the partition
+comparison, the flat check). CI (.ci/run) runs the bench, coverage and mutants through sign-off, the partition
 through global placement with its early sign-off and floorplan check, the top's early sign-off and
-the own checks. It passed in 2,101 s on c5e597d.
+the own checks. It passed in 2,247 s on 08c6171.
 
 Open, in the order of the next work:
 
-- ``make signoff`` again from a clean checkout on the current flow: the partition's views now
-  carry input arcs measured with the block's derates (2a0001c), which the signed layout's views
-  did not, so the top's hold ECO sees the flat miss at the configuration inputs; the credits
-  (-0.2 ps flat, +14.3 ps on the new views) need the rest of the views' gap closed or a hold
-  margin at the top's partition inputs. Then ``signoff run --release`` at both levels, ``make
-  handoff`` on that layout, and release 1.0.
-- The views still read up to 16.7 ps more hold slack than flat at the credit inputs, 10.2 ps of
-  it the flat run's port budget reference and the rest the partition clock pin's slew, which the
-  views take as 0 (runs/top_slew_clock.rst). Until that is closed, the flat run is the check of
-  hold at the partition inputs.
+- The top's hold at its own input ports in flat timing: -2.6 ps at FF (``desc_valid`` and
+  ``desc_data`` into the intake, one scan input), the port budgets' reference 8.5 ps earlier flat
+  than at the top alone. The flow's hold repair needs the same 10 ps at the top's input ports as at
+  the partition clock pins (row ``flat`` in signoff/pending).
+- The top's hold on d430420's layout: -3.0 ps at FF on two endpoints into
+  ``u_part_se/credit_limit[4]``; global routing left the path with 19.9 ps on the SDC's terms and
+  the route took 30 ps of it, for a cause not yet found; the hold ECO by threshold voltage has
+  nothing left to slow there (row ``cri_top:slack``).
+- The top's slew on d430420's layout: 32 pins over 0.32 ns at SS on four nets whose drivers stand
+  40 to 112 um from their loads (row ``cri_top:electrical``). Both top misses need a top ECO that
+  routes, or buffering of long nets before the route.
 - The ECO round's second route is not incremental: on the partition it met 14,682 violations in
-  its first pass and took 17 passes; the top has no ECO route for that reason, and mends setup,
-  slew and hold by threshold voltage alone.
+  its first pass and took 17 passes, the same in both clean runs; the top has no ECO route for
+  that reason, and mends setup, slew and hold by threshold voltage alone.
+- Release 1.0: ``make signoff`` passing every step from a clean checkout, then ``signoff run
+  --release`` at both levels and ``make handoff`` on that layout. ``--release`` was tried on the
+  partition of 1cd39f4's layout and passed (28 passed); it was not tried on the top.
 - The bench's ``apb_reset_drain`` run fails on the frozen RTL: an APB reset during a mask
   commit's drain drops the commit, where the specification has the copy in flight complete first
   (doc/verification.rst, Open failures). ``make sim`` runs it as an open run.
@@ -117,6 +126,7 @@ Open, in the order of the next work:
 | `make scan-flush-part`, `make scan-flush-top` | patterns shifted through every scan chain of each level |
 | `make check-slvt-part`, `make cri_top-check-floorplan`, `make check-targets` | own checks |
 | `make flat-timing` | the top flat with its four partitions in sta, SS and FF, both modes |
+| `make check-flat` | judges the flat run: setup and hold met in every session, port group and partition (`make test-check-flat`: eleven bad variants fail) |
 | `make abstract-timing` | the top on the routed partition's views with the flat run's port groups, and each group's slack against the flat run's (`make test-abstract-timing`: swapped inputs fail) |
 | `bash .ci/run` | the CI test command |
 
