@@ -85,6 +85,10 @@ placed cells                                16,405               53,112
 levels, record                              -, pass              pass, pass
 ==========================================  ===================  =========================
 
+With the two misses listed in signoff/pending (rows ``cri_top:slack`` and ``cri_top:electrical``),
+``signoff run signoff/cri_top.toml --record`` on the same layout read SIGNOFF OPEN, 26 passed,
+levels included, and wrote the top's figures to runs/signoff.csv.
+
 The top's hold miss. Both endpoints are ``u_part_se/credit_limit[4]``, from
 ``u_spine.u_steer.part_credit_limit[76]`` and ``[77]`` through one INVx1: the register's clock
 arrives at 257.2 ps at FF on the ungated register tree, the partition's pin at 132.0 ps, and the

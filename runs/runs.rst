@@ -459,7 +459,7 @@ before the top level. A dash is a figure that the stage does not produce.
      - -3.0
      - 0
      - 0
-     - SIGNOFF FAIL: hold on 2 endpoints, 32 slew pins at SS; 53,112 cells
+     - SIGNOFF FAIL in make signoff (27 passed); with the two misses listed, SIGNOFF OPEN, 26 passed, levels included (--record); 53,112 cells
    * - flat timing of the four instances on that layout (Views with the clock pin's slew)
      - d430420
      - flat, SS and FF, both modes

@@ -17,7 +17,8 @@ credits). The current flow (d430420) writes the partition's views with the clock
 repairs the top's hold at the partition clock pins with 10 ps more margin. ``make signoff`` from a
 clean checkout of d430420 (16:35 to 20:39 UTC on 2026-12-24, 14,628 s, runs/release_attempt.rst)
 closed the partition inputs in flat timing (credits +10.1 ps, configuration +2.9 ps) and signed off
-the same partition layout again (SIGNOFF PASS, 28 passed), but the top on it reads SIGNOFF OPEN:
+the same partition layout again (SIGNOFF PASS, 28 passed), but the top on it reads SIGNOFF OPEN
+(26 passed, levels included, with --record):
 hold -3.0 ps at FF on two endpoints into ``u_part_se/credit_limit[4]`` and 32 pins over the slew
 limit on four long nets, both listed in signoff/pending. ``make check-flat`` fails that layout's
 flat run on -2.6 ps of hold at the top's own input ports. Release 1.0 is not made: it needs a
