@@ -141,8 +141,17 @@ partition clock pins but not the top's input ports.
 What follows
 ------------
 
-- The top's input ports need the same 10 ps in the flow's hold repair as the partition pins (for
-  instance a second, earlier minimum input delay added in the flow's constraints only).
+- The top's input ports need the same 10 ps in the flow's hold repair as the partition pins. A
+  trial of the global routing stage on this run's clock tree database, with a second minimum
+  input delay 10 ps earlier on every ``clk`` input port in the flow's constraints only (164
+  ports; with ``-add_delay`` the earlier one sets hold and setup stays as it was, checked on the
+  routed top: ``used_q[1]`` +10.8 -> +0.8 ps, setup from ``desc_valid`` unchanged), reached hold
+  +8.9 ps in the flow's terms but setup only +19.5 ps against the stage's 50 ps margin (+49.8 ps
+  in the run): the hold repair put two buffers (``hold13892``, ``hold13893``) on ``desc_valid``'s
+  shared net, in front of the intake's ``desc_slot`` registers, whose setup is the top's tightest
+  input path. The route costs the top about 43 ps of setup (+49.8 ps at global routing, +7.0 ps
+  signed off), so that trial was not committed. The margin has to reach the short endpoints at
+  their own pins (``used_q``, ``input_desc_q``), not the shared net.
 - A top ECO that can route (finding 3), or buffering long nets before the route, for the slew
   pins; and the cause of the 30 ps that the credit limit path lost between global and detailed
   routing.

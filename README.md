@@ -84,7 +84,9 @@ Open, in the order of the next work:
 - The top's hold at its own input ports in flat timing: -2.6 ps at FF (``desc_valid`` and
   ``desc_data`` into the intake, one scan input), the port budgets' reference 8.5 ps earlier flat
   than at the top alone. The flow's hold repair needs the same 10 ps at the top's input ports as at
-  the partition clock pins (row ``flat`` in signoff/pending).
+  the partition clock pins, put at the short endpoints' pins: a trial that put it on the ports
+  themselves cost global routing 30 ps of setup on ``desc_valid``'s shared net
+  (runs/release_attempt.rst; row ``flat`` in signoff/pending).
 - The top's hold on d430420's layout: -3.0 ps at FF on two endpoints into
   ``u_part_se/credit_limit[4]``; global routing left the path with 19.9 ps on the SDC's terms and
   the route took 30 ps of it, for a cause not yet found; the hold ECO by threshold voltage has
