@@ -97,7 +97,7 @@ the top at +9.85 ps with the 18 ps uncertainty, so this path had at least 19.9 p
 SDC's terms there; routed and extracted it read -20.0 ps in the flow's terms, 30 ps less. The hold
 ECO by threshold voltage took the launching register to its slowest flavour (-12.7 ps) and found
 nothing else to slow: the inverter is already R. A hold buffer needs a route, and the top has no
-ECO route (finding 3 of the closure issue). Why the routed path lost 30 ps against the global
+ECO route (the ECO round's second route is not incremental; README, Open). Why the routed path lost 30 ps against the global
 route's estimate is not yet found.
 
 The top's slew miss. All 32 pins at SS lie on four nets whose drivers have stood far from their
@@ -152,7 +152,7 @@ What follows
   input path. The route costs the top about 43 ps of setup (+49.8 ps at global routing, +7.0 ps
   signed off), so that trial was not committed. The margin has to reach the short endpoints at
   their own pins (``used_q``, ``input_desc_q``), not the shared net.
-- A top ECO that can route (finding 3), or buffering long nets before the route, for the slew
+- A top ECO that can route, or buffering long nets before the route, for the slew
   pins; and the cause of the 30 ps that the credit limit path lost between global and detailed
   routing.
 - Release 1.0 waits for a layout where both levels pass and the flat check passes.
