@@ -2,8 +2,10 @@
 // A four-phase request and acknowledge, each through a two-flop synchroniser,
 // copies a pclk-side holding register into the core's shadow registers. The
 // holding register is loaded only at a launch and has no reset, so it stays
-// still until the acknowledge. A copy that carries a mask change closes the
-// intake and waits until every slot has retired before the core loads it.
+// still until the acknowledge. The core loads a copy's limits as soon as it sees
+// the request. A copy that carries a mask change also closes the intake and
+// loads its masks only once every slot has retired. A copy in flight completes
+// through an APB reset, and the reset's own copy follows it.
 module cri_cfg_sync
   import cri_pkg::*;
 (
@@ -30,10 +32,11 @@ module cri_cfg_sync
   output logic                        mask_wait
 );
 
-  // After a launch is abandoned by an APB reset, the core may still take it and
-  // acknowledge late. We launch only after the acknowledge has been low for
-  // QUIET pclk cycles, which covers that round trip at the functional clock
-  // ratio, so a late acknowledge is never taken for the next copy.
+  // An APB reset abandons a launch while the core is unloaded, and the core
+  // may still take it and acknowledge late. We launch only after the
+  // acknowledge has been low for QUIET pclk cycles, which covers that round
+  // trip at the functional clock ratio, so a late acknowledge is never taken
+  // for the next copy.
   localparam int QUIET = 4;
 
   // synchronisers
@@ -81,9 +84,13 @@ module cri_cfg_sync
     if (!prst_n) begin
       copy_pending_q <= 1'b1;
       mask_pending_q <= 1'b1;
-      request_q <= 1'b0;
-      request_mask_q <= 1'b0;
       quiet_q <= '0;
+
+      // A copy in flight is kept, so that a draining commit still loads. With
+      // the core unloaded (a power-up or core reset) it is dropped instead, so
+      // the handshake starts clean.
+      request_q <= request_q && !acknowledge_sync && loaded_sync;
+      request_mask_q <= request_mask_q && loaded_sync;
     end else begin
       copy_pending_q <= (copy_pending_q && !launch) || trigger;
       mask_pending_q <= (mask_pending_q && !launch) || commit;
@@ -136,20 +143,24 @@ module cri_cfg_sync
 
   // clk side: the request qualifies the holding register
   logic request;
+  logic complete;
   logic load_masks;
   logic load_limits;
 
+  // Limits load throughout the request, ahead of any drain, since the drain
+  // may wait on a channel whose old limit is 0.
   assign request = request_sync && !acknowledge_q;
   assign mask_wait = request && hold_mask_change_q && loaded_q && !slots_idle;
-  assign load_limits = request && !mask_wait;
-  assign load_masks = load_limits && (hold_mask_change_q || !loaded_q);
+  assign complete = request && !mask_wait;
+  assign load_limits = request;
+  assign load_masks = complete && (hold_mask_change_q || !loaded_q);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       acknowledge_q <= 1'b0;
       loaded_q <= 1'b0;
     end else begin
-      if (load_limits) begin
+      if (complete) begin
         acknowledge_q <= 1'b1;
         loaded_q <= 1'b1;
       end else if (!request_sync) begin

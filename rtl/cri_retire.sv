@@ -1,8 +1,9 @@
 // Retire unit: generated marks, the delay line ahead of them and one retire per cycle.
 // A slot enters the delay line at the send edge of its last sector, or at the
 // load edge of an empty descriptor, and is marked generated RETIRE_DELAY edges
-// later. A generated slot that no partition reports busy retires, lowest slot
-// first, and the retire register also frees the slot in the intake.
+// later. A generated slot that no partition reports busy retires in turn from
+// the slot after the last one retired, and the retire register also frees the
+// slot in the intake.
 module cri_retire
   import cri_pkg::*;
 (
@@ -61,11 +62,22 @@ module cri_retire
   // generated slots and the retire pick
   logic [NSLOTS-1:0] generated_q;
   logic [NSLOTS-1:0] candidate;
+  logic [NSLOTS-1:0] upper;
+  logic [NSLOTS-1:0] upper_pick;
+  logic [NSLOTS-1:0] lower_pick;
   logic [NSLOTS-1:0] pick;
   logic [SLOT_W-1:0] pick_slot;
 
+  // The intake allocates the lowest free slot, so a lowest-first pick would let
+  // recycled low slots hold off finished high ones for as long as they keep
+  // coming. The pick therefore starts after the last slot retired (after_q).
+  logic [NSLOTS-1:0] after_q;
+
   assign candidate = generated_q & ~busy;
-  assign pick = candidate & (~candidate + 1'b1);
+  assign upper = candidate & after_q;
+  assign upper_pick = upper & (~upper + 1'b1);
+  assign lower_pick = candidate & (~candidate + 1'b1);
+  assign pick = (|upper) ? upper_pick : lower_pick;
 
   always_comb begin
     pick_slot = '0;
@@ -79,10 +91,14 @@ module cri_retire
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       generated_q <= '0;
+      after_q <= '1;
       retire_valid <= 1'b0;
       retire_slot <= '0;
     end else begin
       generated_q <= (generated_q & ~pick) | delay_q[STAGES-1];
+      if (|candidate) begin
+        after_q <= ~(pick | (pick - 1'b1));
+      end
       retire_valid <= |candidate;
       retire_slot <= pick_slot;
     end

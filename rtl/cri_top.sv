@@ -35,6 +35,11 @@ module cri_top
   output logic [19:0]            scan_out
 );
 
+  // The slot number travels in SLOT_W bits at the ports and in every request.
+  if (SLOT_W != 5 || NSLOTS < 16 || NSLOTS > 2**SLOT_W) begin : g_size_check
+    $error("cri_pkg: NSLOTS must be 16 to 32 with SLOT_W of 5");
+  end
+
   logic [NPART-1:0]          part_rst_n;
   logic [NPART-1:0]          part_link_rst_n;
   logic [NCHAN-1:0]          part_wr_valid;
@@ -90,18 +95,18 @@ module cri_top
     .scan_en      (scan_en),
     .scan_in      (scan_in[3:0]),
     .scan_out     (scan_out[3:0]),
-    .wr_valid     (part_wr_valid[3:0]),
-    .wr_data      (part_wr_data[255:0]),
+    .wr_valid     (part_wr_valid[0*CHAN_PER_PART +: CHAN_PER_PART]),
+    .wr_data      (part_wr_data[0*CHAN_PER_PART*REQ_W +: CHAN_PER_PART*REQ_W]),
     .alloc_valid  (part_alloc_valid[0]),
-    .alloc_slot   (part_alloc_slot[4:0]),
-    .credit_limit (part_credit_limit[23:0]),
-    .iss_valid    (part_iss_valid[3:0]),
-    .iss_slot     (part_iss_slot[19:0]),
-    .slot_busy    (part_slot_busy[31:0]),
-    .credit_error (part_credit_error[3:0]),
-    .chan_valid   (chan_valid[3:0]),
-    .chan_data    (chan_data[255:0]),
-    .chan_credit  (chan_credit[3:0])
+    .alloc_slot   (part_alloc_slot[0*SLOT_W +: SLOT_W]),
+    .credit_limit (part_credit_limit[0*CHAN_PER_PART*CREDIT_W +: CHAN_PER_PART*CREDIT_W]),
+    .iss_valid    (part_iss_valid[0*CHAN_PER_PART +: CHAN_PER_PART]),
+    .iss_slot     (part_iss_slot[0*CHAN_PER_PART*SLOT_W +: CHAN_PER_PART*SLOT_W]),
+    .slot_busy    (part_slot_busy[0*NSLOTS +: NSLOTS]),
+    .credit_error (part_credit_error[0*CHAN_PER_PART +: CHAN_PER_PART]),
+    .chan_valid   (chan_valid[0*CHAN_PER_PART +: CHAN_PER_PART]),
+    .chan_data    (chan_data[0*CHAN_PER_PART*REQ_W +: CHAN_PER_PART*REQ_W]),
+    .chan_credit  (chan_credit[0*CHAN_PER_PART +: CHAN_PER_PART])
   );
 
   cri_part u_part_ne (
@@ -111,18 +116,18 @@ module cri_top
     .scan_en      (scan_en),
     .scan_in      (scan_in[7:4]),
     .scan_out     (scan_out[7:4]),
-    .wr_valid     (part_wr_valid[7:4]),
-    .wr_data      (part_wr_data[511:256]),
+    .wr_valid     (part_wr_valid[1*CHAN_PER_PART +: CHAN_PER_PART]),
+    .wr_data      (part_wr_data[1*CHAN_PER_PART*REQ_W +: CHAN_PER_PART*REQ_W]),
     .alloc_valid  (part_alloc_valid[1]),
-    .alloc_slot   (part_alloc_slot[9:5]),
-    .credit_limit (part_credit_limit[47:24]),
-    .iss_valid    (part_iss_valid[7:4]),
-    .iss_slot     (part_iss_slot[39:20]),
-    .slot_busy    (part_slot_busy[63:32]),
-    .credit_error (part_credit_error[7:4]),
-    .chan_valid   (chan_valid[7:4]),
-    .chan_data    (chan_data[511:256]),
-    .chan_credit  (chan_credit[7:4])
+    .alloc_slot   (part_alloc_slot[1*SLOT_W +: SLOT_W]),
+    .credit_limit (part_credit_limit[1*CHAN_PER_PART*CREDIT_W +: CHAN_PER_PART*CREDIT_W]),
+    .iss_valid    (part_iss_valid[1*CHAN_PER_PART +: CHAN_PER_PART]),
+    .iss_slot     (part_iss_slot[1*CHAN_PER_PART*SLOT_W +: CHAN_PER_PART*SLOT_W]),
+    .slot_busy    (part_slot_busy[1*NSLOTS +: NSLOTS]),
+    .credit_error (part_credit_error[1*CHAN_PER_PART +: CHAN_PER_PART]),
+    .chan_valid   (chan_valid[1*CHAN_PER_PART +: CHAN_PER_PART]),
+    .chan_data    (chan_data[1*CHAN_PER_PART*REQ_W +: CHAN_PER_PART*REQ_W]),
+    .chan_credit  (chan_credit[1*CHAN_PER_PART +: CHAN_PER_PART])
   );
 
   cri_part u_part_sw (
@@ -132,18 +137,18 @@ module cri_top
     .scan_en      (scan_en),
     .scan_in      (scan_in[11:8]),
     .scan_out     (scan_out[11:8]),
-    .wr_valid     (part_wr_valid[11:8]),
-    .wr_data      (part_wr_data[767:512]),
+    .wr_valid     (part_wr_valid[2*CHAN_PER_PART +: CHAN_PER_PART]),
+    .wr_data      (part_wr_data[2*CHAN_PER_PART*REQ_W +: CHAN_PER_PART*REQ_W]),
     .alloc_valid  (part_alloc_valid[2]),
-    .alloc_slot   (part_alloc_slot[14:10]),
-    .credit_limit (part_credit_limit[71:48]),
-    .iss_valid    (part_iss_valid[11:8]),
-    .iss_slot     (part_iss_slot[59:40]),
-    .slot_busy    (part_slot_busy[95:64]),
-    .credit_error (part_credit_error[11:8]),
-    .chan_valid   (chan_valid[11:8]),
-    .chan_data    (chan_data[767:512]),
-    .chan_credit  (chan_credit[11:8])
+    .alloc_slot   (part_alloc_slot[2*SLOT_W +: SLOT_W]),
+    .credit_limit (part_credit_limit[2*CHAN_PER_PART*CREDIT_W +: CHAN_PER_PART*CREDIT_W]),
+    .iss_valid    (part_iss_valid[2*CHAN_PER_PART +: CHAN_PER_PART]),
+    .iss_slot     (part_iss_slot[2*CHAN_PER_PART*SLOT_W +: CHAN_PER_PART*SLOT_W]),
+    .slot_busy    (part_slot_busy[2*NSLOTS +: NSLOTS]),
+    .credit_error (part_credit_error[2*CHAN_PER_PART +: CHAN_PER_PART]),
+    .chan_valid   (chan_valid[2*CHAN_PER_PART +: CHAN_PER_PART]),
+    .chan_data    (chan_data[2*CHAN_PER_PART*REQ_W +: CHAN_PER_PART*REQ_W]),
+    .chan_credit  (chan_credit[2*CHAN_PER_PART +: CHAN_PER_PART])
   );
 
   cri_part u_part_se (
@@ -153,18 +158,18 @@ module cri_top
     .scan_en      (scan_en),
     .scan_in      (scan_in[15:12]),
     .scan_out     (scan_out[15:12]),
-    .wr_valid     (part_wr_valid[15:12]),
-    .wr_data      (part_wr_data[1023:768]),
+    .wr_valid     (part_wr_valid[3*CHAN_PER_PART +: CHAN_PER_PART]),
+    .wr_data      (part_wr_data[3*CHAN_PER_PART*REQ_W +: CHAN_PER_PART*REQ_W]),
     .alloc_valid  (part_alloc_valid[3]),
-    .alloc_slot   (part_alloc_slot[19:15]),
-    .credit_limit (part_credit_limit[95:72]),
-    .iss_valid    (part_iss_valid[15:12]),
-    .iss_slot     (part_iss_slot[79:60]),
-    .slot_busy    (part_slot_busy[127:96]),
-    .credit_error (part_credit_error[15:12]),
-    .chan_valid   (chan_valid[15:12]),
-    .chan_data    (chan_data[1023:768]),
-    .chan_credit  (chan_credit[15:12])
+    .alloc_slot   (part_alloc_slot[3*SLOT_W +: SLOT_W]),
+    .credit_limit (part_credit_limit[3*CHAN_PER_PART*CREDIT_W +: CHAN_PER_PART*CREDIT_W]),
+    .iss_valid    (part_iss_valid[3*CHAN_PER_PART +: CHAN_PER_PART]),
+    .iss_slot     (part_iss_slot[3*CHAN_PER_PART*SLOT_W +: CHAN_PER_PART*SLOT_W]),
+    .slot_busy    (part_slot_busy[3*NSLOTS +: NSLOTS]),
+    .credit_error (part_credit_error[3*CHAN_PER_PART +: CHAN_PER_PART]),
+    .chan_valid   (chan_valid[3*CHAN_PER_PART +: CHAN_PER_PART]),
+    .chan_data    (chan_data[3*CHAN_PER_PART*REQ_W +: CHAN_PER_PART*REQ_W]),
+    .chan_credit  (chan_credit[3*CHAN_PER_PART +: CHAN_PER_PART])
   );
 
 endmodule
