@@ -227,10 +227,13 @@ cycle.
 ``desc_ready`` is low while all slots are allocated, while the core is in reset and until the
 configuration copy that follows a core reset has loaded, and while a mask commit drains. In every
 other cycle it is high, so when all slots are allocated and one retires in cycle n, ``desc_ready``
-is high in cycle n + 1. ``desc_slot`` is meaningful only while ``desc_ready`` is high, and it is 0
-in reset. The slot on ``desc_slot`` in a handshake is always free: it has never been allocated, or
-its last allocation has retired in an earlier cycle. The CRI takes the lowest free slot, but which
-free slot is given is left open for verification.
+is high in cycle n + 1. After a mask commit's drain, ``desc_ready`` is high from the second cycle
+after the last retire pulse, so a commit can hold it low for one cycle with no slot left to drain.
+After a core reset it is high at most 25 cycles after edge r + 4 (section Resets at the ports)
+while ``pclk`` runs and ``presetn`` is high. ``desc_slot`` is meaningful only while ``desc_ready``
+is high, and it is 0 in reset. The slot on ``desc_slot`` in a handshake is always free: it has never
+been allocated, or its last allocation has retired in an earlier cycle. The CRI takes the lowest
+free slot, but which free slot is given is left open for verification.
 
 The first request of a descriptor accepted in cycle h is presented in cycle h + 9 or later, after
 its allocate broadcast has reached every partition.
@@ -331,15 +334,17 @@ reads it. After a link reset the bit reads 0 in the same way, counted from ``clk
 The staged masks do not affect hashing until they are committed. A limit write, a commit, the end of
 an APB reset and the end of a core reset each start a configuration copy of all masks and limits into
 the core. A copy started while another is busy is held pending and starts when that one completes,
-and several pending starts merge into one. ``CFG_STATUS[0]`` reads 1 in every transfer after the
-limit write, the commit or the APB reset's release, and falls when the last copy has loaded. From
-the time software reads ``CFG_STATUS[0]`` as 0 after a limit write, the new limit holds. Before that
-either the old or the new limit may hold.
+and several pending starts merge into one. The core loads a copy's limits as soon as it sees the
+copy. ``CFG_STATUS[0]`` reads 1 in every transfer after the limit write, the commit or the APB
+reset's release, and falls when the last copy has loaded. A copy that does not drain has loaded, and
+``CFG_STATUS[0]`` reads 0 if no other copy follows, at most 14 ``pclk`` cycles after the transfer
+that started it. From the time software reads ``CFG_STATUS[0]`` as 0 after a limit write, the new
+limit holds. Before that either the old or the new limit may hold.
 
 To change the masks, software writes the ``MASKi`` registers, writes 1 to ``CFG_CTRL`` and polls
-``CFG_STATUS`` until it reads 0. The commit's copy closes the intake (``desc_ready`` low) when it
-reaches the core, waits until every allocated slot has retired, loads masks and limits together and
-reopens the intake. The masks committed are the staged values at the ``pclk`` edge that launches the
+``CFG_STATUS`` until it reads 0. When the commit's copy reaches the core, its limits load at once and
+the intake closes (``desc_ready`` low). The masks load once every allocated slot has retired, and the
+intake then reopens. The masks committed are the staged values at the ``pclk`` edge that launches the
 copy. A mask write made after the ``CFG_CTRL`` write and before ``CFG_STATUS[1]`` reads 0 may or may
 not be in the commit, and is otherwise staged for the next one. Every descriptor is hashed with one
 set of masks. A descriptor accepted before the ``CFG_CTRL`` write completes uses the old set, one
@@ -407,7 +412,10 @@ reset values from edge n + 4 and the spine's core logic from edge n + 3, and bot
 edge r + 4. For ``presetn`` the APB logic holds its reset values from ``pclk`` edge n + 2 and runs
 again from edge r + 2. A pin that changes close to an edge may be sampled one edge later. No port
 accepts a transfer while the logic behind it is in reset. The clocks must run while a reset is
-asserted, and each reset must stay low for at least 8 cycles of its own clock.
+asserted. Otherwise ``pclk`` may stop while ``presetn`` is high, and ``clk`` while ``rst_n`` and
+``link_rst_n`` are high. Core traffic does not need ``pclk``, and APB transfers complete without
+``clk``. A configuration copy waits for both, and ``CFG_STATUS`` shows it busy meanwhile. Each reset
+must stay low for at least 8 cycles of its own clock.
 
 The crossbar must hold its own buffers in reset for as long as ``link_rst_n`` is low. The partitions
 see the pin four edges late, so a pulse shorter than 8 cycles would let the crossbar, already out of
@@ -439,9 +447,9 @@ crossbar must accept requests again by the time ``link_rst_n`` rises.
    * - ``chan_valid``
      - requests picked before the reset are presented, the last in cycle n + 4, and then none until
        new descriptors are accepted
-     - low from cycle n + 4 to cycle r + 5. Requests held by the crossbar, and a request picked as
-       the reset takes effect, are lost, and their slots still retire. Queued requests go out after
-       the release.
+     - low from cycle n + 4 to cycle r + 5. Requests held by the crossbar, and the one request per
+       channel picked at edge n + 3, as the reset takes effect, are lost, and their slots still
+       retire. Queued requests go out after the release.
      - unaffected
    * - ``chan_credit``
      - still counted, so credits for requests issued before the reset are taken, including one in
@@ -459,9 +467,10 @@ crossbar must accept requests again by the time ``link_rst_n`` rises.
      - registers to reset values from ``pclk`` edge n + 2, except ``CREDIT_ERR``, which belongs to
        the link and is kept. A transfer performed at edge n + 1 or earlier completes as usual (a
        write among them is then overwritten by the reset). One whose access phase reaches edge
-       n + 2 waits with ``pready`` low and is performed at edge r + 2. ``CFG_STATUS`` reads 3 from
-       the release until the reset's copy has loaded. A copy in flight completes before the reset's
-       copy (see Where requests meet)
+       n + 2 waits with ``pready`` low and is performed at edge r + 2. A transfer that the master
+       abandons during the reset has no effect. ``CFG_STATUS`` reads 3 from the release until the
+       reset's copy has loaded. A copy in flight completes before the reset's copy, with one
+       exception (see Where requests meet)
 
 At power-up all three resets are asserted together.
 
@@ -502,7 +511,7 @@ Where requests meet
      - no request until a credit arrives
    * - a limit lowered below the count outstanding
      - no request until the count falls below the new limit
-   * - APB writes or a commit during a configuration copy
+   * - a limit write or a commit during a configuration copy
      - a further copy is marked pending and starts when the current one completes. A second commit
        therefore drains the slots accepted after the first one loaded
    * - a limit or mask write at the ``pclk`` edge that launches a copy
@@ -514,13 +523,12 @@ Where requests meet
        transfer. Both follow events in the ``clk`` domain, so the order is free
    * - an APB reset during a copy
      - the copy completes, then the reset's copy follows, so a mask commit that is draining keeps
-       the intake closed until its masks have loaded. The RTL at its freeze differs: the reset
-       withdraws a copy that the core has not yet loaded, so a draining commit is dropped, and the
-       intake reopens with the masks loaded before the commit until the reset's copy reaches the
-       core and drains again (``test=apb_reset_drain`` fails, see the Verification document,
-       section Open failures)
+       the intake closed until its masks have loaded. The exception is a copy in flight while the
+       core has loaded no copy since a core reset or power-up. The APB reset abandons that copy,
+       though the core may take it all the same, and the reset's own copy follows
    * - a mask commit with descriptors in flight
-     - the intake closes, the slots drain, masks and limits load together, and the intake reopens
+     - the limits load and the intake closes, the slots drain, the masks load, and the intake
+       reopens
    * - a core reset during a mask commit's drain
      - the reset empties the slots, so the commit's copy loads as the core leaves reset, and the
        intake opens with the committed masks
@@ -538,7 +546,9 @@ Where requests meet
      - the retire pulse comes two or more cycles after the slot's last ``chan_valid``
 
 A credit limit of 0 stops its channel. Slots with requests on that channel do not retire until the
-limit is raised, and a mask commit made meanwhile cannot complete.
+limit is raised, and a mask commit made meanwhile cannot complete, because a later limit write or
+APB reset waits behind it. With no commit draining, an APB reset returns the limit to 8 as soon as
+the core sees the reset's copy.
 
 
 Partition ports
