@@ -265,7 +265,10 @@ the spine, and every flip-flop has a synchronous reset, so both clocks must run 
 low. Hold each reset low for at least 8 cycles of its own clock. At power-up assert all three
 together. They may be released in any order. The intake opens once the configuration copy that
 follows the later of the ``rst_n`` and ``presetn`` releases has loaded, and requests leave only
-after ``link_rst_n`` has been released.
+after ``link_rst_n`` has been released. An APB reset that starts after the core reset's copy has
+launched abandons that copy, but the core may take it all the same. If it does, the intake may open
+with it, and then closes for the APB reset's drain. If it does not, the intake opens with the APB
+reset's own copy.
 
 ``link_rst_n`` belongs to the credit link. Assert it together with the crossbar's request buffers
 for our 16 channels, keep those buffers in reset for as long as it is low, and have the crossbar
@@ -287,14 +290,16 @@ see the pin four edges late.
        already picked still leaves. The APB registers are kept.
    * - ``link_rst_n``
      - Clears the credit counters and ``CREDIT_ERR``, and no request is picked while it is low.
-       Requests held by the crossbar are lost, as is a request in a partition's output register as
-       the reset takes effect, and their slots still retire. Queued requests leave after the
-       release, and descriptors in flight are kept.
+       Requests held by the crossbar are lost, as is the one request per channel picked at edge
+       n + 3, as the reset takes effect (edge n is the first ``clk`` edge that samples the pin low),
+       and their slots still retire. Queued requests leave after the release, and descriptors in
+       flight are kept.
    * - ``presetn``
-     - Returns masks and limits to their reset values. The copy that follows carries the reset
-       masks as a commit, so the intake closes until the slots in flight have drained, and then
-       reopens with the reset masks. An APB transfer that overlaps the reset waits and completes
-       after the release.
+     - Returns masks and limits to their reset values. The copy that follows loads the reset
+       limits as soon as the core sees it and carries the reset masks as a commit, so the intake
+       closes until the slots in flight have drained, and then reopens with the reset masks. A mask
+       commit still draining when the reset starts completes first. An APB transfer that overlaps
+       the reset waits and completes after the release.
 
 The cycle-level behaviour of each reset at the ports is given in the Hoverfly-CRI interface
 specification, section Resets at the ports.
@@ -308,8 +313,8 @@ The crossbar must:
 - return one credit for each request, on the ``chan_credit`` bit of the request's channel, as a
   pulse of one cycle per credit;
 - return a credit no earlier than the cycle in which its request is presented on ``chan_valid``;
-- have at least as many buffers per channel as that channel's limit (``LIMITc``), since the CRI never
-  has more requests outstanding on a channel than the limit;
+- have at least as many buffers per channel as the largest limit in force since the channel's count
+  last fell to its current limit (a lowered limit does not recall requests already sent);
 - keep returning credits through a core reset alone, because the credit counters are not reset by
   ``rst_n``;
 - return no credit after a link reset for a request sent before it.
@@ -340,10 +345,13 @@ interface specification, section APB and registers.
    * - ``CREDIT_ERR``
      - sticky bit per channel for a credit that arrived with nothing outstanding
 
-A mask commit closes the intake and waits until every descriptor in flight has retired, so during
-that wait every channel with queued requests must keep receiving credits and no limit may be 0. A
-channel with limit 0 holds its slots, a limit write made to free it waits behind the commit, and then
-only a core reset clears the state. Credit limits can be changed at any time without a drain.
+Every copy loads its limits as soon as the core sees it. A mask commit then closes the intake and
+loads its masks only when every descriptor in flight has retired, so during that wait every channel
+with queued requests must keep receiving credits and no limit may be 0. A channel with limit 0 holds
+its slots, a limit write or an APB reset made to free it waits behind the commit, and then only a
+core reset clears the state. Without a commit draining, an APB reset frees such a channel, because
+its copy loads the reset limits before its own drain. Credit limits can be changed at any time
+without a drain.
 
 
 Scan
@@ -352,7 +360,8 @@ Scan
 Every flip-flop is on one of 20 chains, stitched in placement order, and no chain ends on the first
 stage of a synchroniser. In shift mode ``scan_en`` is high, which also opens every clock gate, both
 clocks run at 10 ns, and the tester drives and samples each port a quarter period (2.5 ns) from its
-clock. ``scan_en`` must be low in functional mode.
+clock. ``scan_en`` must be low in functional mode. After shift mode, assert all three resets before
+functional use.
 
 .. list-table::
    :header-rows: 1
