@@ -142,16 +142,21 @@ A copy is triggered by each limit write, each commit, the end of an APB reset an
 reset. The last of these reaches ``pclk`` through a synchronised "not loaded" flag from the core. A
 trigger during a copy marks one further copy pending, and several triggers merge into one.
 
-On the core side every copy loads masks and limits together. A copy that carries a mask commit first
-closes the intake and waits until no slot is allocated, so no descriptor is ever walked with a mix of
-old and new masks. Any other copy loads at once, which is safe because its masks equal those already
-loaded, except after a core reset, when no slot is allocated anyway. The plan was that the request,
-acknowledge and pending flag on the ``pclk`` side are not cleared by an APB reset while a copy is in
-flight, so that the copy completes and the reset's own copy follows it. The frozen RTL does not do
-this: ``cri_cfg_sync`` clears the request and the pending flags on an APB reset, so an APB reset
-during a mask commit's drain drops the commit. That is an open failure (bench check
-``apb_reset_drain``; document Verification, section Open failures). The quiet count before the next
-launch keeps a late acknowledge of the dropped copy from being taken for the next one.
+On the core side a copy's limits load as soon as the core sees its request. A copy that carries a
+mask commit then closes the intake and loads its masks only once no slot is allocated, so no
+descriptor is ever walked with a mix of old and new masks. The limits do not wait for that drain,
+because the drain may need a channel whose old limit is 0 to send again. An APB reset, for example,
+returns such a channel to the reset limit before its own drain. Any other copy completes at once and
+leaves the masks as they are, except the first copy after a core reset, which loads the masks of the
+last commit while no slot is allocated anyway.
+
+An APB reset keeps a copy in flight (its request and mask flag on the ``pclk`` side), so the copy
+completes and the reset's own copy follows it, and a draining commit keeps the intake closed until
+its masks have loaded. While the core has loaded no copy since a core reset or power-up, the APB
+reset drops the copy in flight instead, so that the handshake starts clean. The core may still take
+the dropped request and acknowledge it late, so a copy is launched only after the request and the
+acknowledge have been low for four ``pclk`` cycles, which covers that round trip at the functional
+clock ratio.
 
 
 Partition
@@ -242,8 +247,10 @@ descriptor, the slot enters a delay line and is marked generated ``RETIRE_DELAY`
 The delay is ``SEND_TO_WRITE`` (3, from E0 to the queue write at E3) plus ``WRITE_TO_BUSY`` (2, from
 the queue write to ``slot_busy`` registered in the spine), and the delay line is built from that
 parameter. A generated slot retires when its busy bits from all four partitions, as registered in the
-spine, are clear. At most one slot retires per cycle, the lowest number first, through the
-``retire_valid`` and ``retire_slot`` registers. A retire frees the slot in the intake.
+spine, are clear. At most one slot retires per cycle, through the ``retire_valid`` and
+``retire_slot`` registers. The retire pick starts from the slot after the last one retired and wraps
+around, because the intake gives the lowest free slot first, and a lowest-first pick would let
+recycled low slots hold off finished high ones. A retire frees the slot in the intake.
 
 For example, a one-sector descriptor on an idle channel with credit is sent at E0, written at E3,
 picked at E4 and shown on ``chan_valid`` from E5. ``slot_busy`` is 1 after E4 and 0 after E5, so the
@@ -575,10 +582,9 @@ specification, section Resets at the ports.
        as it takes effect is dropped.
      - queued requests, which issue after the release, and all descriptor, slot and retire state
    * - ``presetn`` (APB)
-     - APB registers to their reset values. The first copy after it carries the reset masks as a
-       commit, so it drains the slots before they load
-     - all core state. A copy in flight was to complete first; the frozen RTL drops it (open
-       failure ``apb_reset_drain``, section Configuration).
+     - APB registers to their reset values. The first copy after it loads the reset limits at once
+       and carries the reset masks as a commit, which load once the slots have drained
+     - all core state, and a copy in flight (section Configuration)
 
 The link reset is asserted together with the crossbar's buffers and at power-up. Requests held by
 the crossbar, and any dropped as the link reset takes effect, are lost with it. Their slots still
