@@ -23,6 +23,13 @@ module cri_tb;
   localparam int FIRST_REQUEST = 8;
   // the retire pulse comes this many cycles or more after the slot's last chan_valid
   localparam int RETIRE_AFTER = 2;
+  // The spine sees a slot's busy bits clear two edges after the pick of its last request, one
+  // cycle after that chan_valid. It is then a retire candidate, and the pick, which turns from the
+  // slot after the last one retired, serves at most NSLOTS - 1 other slots before it.
+  localparam int RETIRE_WITHIN = NSLOTS + 1;
+  // An empty descriptor reaches a free context three edges after its handshake and is a candidate
+  // five edges later, when a context is free and the walk queue is empty.
+  localparam int EMPTY_RETIRE_WITHIN = NSLOTS + 8;
   // requests on a channel up to cycle t less the credits up to cycle t - 4 stay within the limit
   localparam int CREDIT_TURN = 4;
 
@@ -130,6 +137,7 @@ module cri_tb;
   longint unsigned random_state = 64'h9E37_79B9_7F4A_7C15;
   int errors = 0;
   int cycle = 0;
+  int test_start_cycle = 0;
   int watchdog_cycles = 100000;
   bit monitor_on = 1'b0;
   event tick;
@@ -190,6 +198,7 @@ module cri_tb;
   int slot_total [NSLOTS];
   int slot_seen [NSLOTS];
   int slot_last_request [NSLOTS];
+  bit slot_lost [NSLOTS];
   int slot_allocated [NSLOTS];
   int slot_freed [NSLOTS];
   logic [MAX_EPOCHS-1:0] slot_epochs [NSLOTS];
@@ -205,6 +214,12 @@ module cri_tb;
   int link_loss_allowance [NCHAN];
   int serial_last_request [int];
   int serial_row_length [int];
+
+  // retire waits: after a slot's last request, and from the handshake of an empty descriptor
+  int retire_wait_worst = 0;
+  int retire_wait_slot = -1;
+  int empty_wait_worst = 0;
+  bit empty_bound_on = 1'b0;
 
   // crossbar model, per channel
   int xbar_outstanding [NCHAN];
@@ -244,6 +259,8 @@ module cri_tb;
   int last_handshake_count = 0;
   int handshake_run = 0;
   int longest_handshake_run = 0;
+  // set by a test while a mask copy must hold the intake closed
+  bit intake_held_closed = 1'b0;
 
   // reset pins
   int core_assert_cycle = 0;
@@ -274,9 +291,45 @@ module cri_tb;
   // model vectors
   logic [127:0] model_words [VECTOR_WORDS];
 
+  // A run of several tests powers up before each, so every count starts again here.
   function automatic void initialise();
     epoch_masks[0] = reset_masks();
+    epoch_count = 1;
+    candidate_low = 0;
+    candidate_high = 0;
     staged_masks = reset_masks();
+    accepted = 0;
+    retired = 0;
+    dropped = 0;
+    held_count = 0;
+    max_held = 0;
+    total_requests = 0;
+    lost_requests = 0;
+    serial_last_request.delete();
+    serial_row_length.delete();
+    retire_wait_worst = 0;
+    retire_wait_slot = -1;
+    empty_wait_worst = 0;
+    empty_bound_on = 1'b0;
+    credit_delay_low = 4;
+    credit_delay_high = 4;
+    limits_wait_core = 1'b0;
+    send_queue.delete();
+    drive_valid = 1'b0;
+    driver_paused = 1'b0;
+    ready_seen = 1'b0;
+    last_handshake_cycle = -1;
+    last_handshake_count = 0;
+    handshake_run = 0;
+    longest_handshake_run = 0;
+    intake_held_closed = 1'b0;
+    window_armed = 1'b0;
+    window_start_handshakes = 0;
+    window_start_cycle = -1;
+    window_start_count = 0;
+    length_in_window.delete();
+    channel_zero_cycles.delete();
+    order_recording = 1'b0;
     for (int slot = 0; slot < NSLOTS; slot++) begin
       slot_held[slot] = 1'b0;
       slot_dropped[slot] = 1'b0;
@@ -285,6 +338,7 @@ module cri_tb;
       slot_total[slot] = 0;
       slot_seen[slot] = 0;
       slot_last_request[slot] = -1;
+      slot_lost[slot] = 1'b0;
       slot_allocated[slot] = 0;
       slot_freed[slot] = 0;
       slot_epochs[slot] = '0;
@@ -355,6 +409,7 @@ module cri_tb;
     slot_total[slot] = sector_count(descriptor);
     slot_seen[slot] = 0;
     slot_last_request[slot] = -1;
+    slot_lost[slot] = 1'b0;
     slot_allocated[slot] = cycle;
     slot_epochs[slot] = '0;
     for (int epoch = candidate_low; epoch <= candidate_high; epoch++) begin
@@ -455,6 +510,7 @@ module cri_tb;
       link_loss_allowance[channel]--;
       lost_requests++;
       slot_seen[slot]++;
+      slot_lost[slot] = 1'b1;
       $display("NOTE cycle %0d: channel %0d skipped sector %h of slot %0d, lost in the output register by the link reset",
                cycle, channel, expected_address, slot);
     end
@@ -468,6 +524,35 @@ module cri_tb;
     slot_last_request[slot] = cycle;
     if (window_start_cycle >= 0 && !length_in_window.exists(row_length_of(slot_descriptor[slot]))) begin
       length_in_window[row_length_of(slot_descriptor[slot])] = cycle;
+    end
+  endfunction
+
+  // A request lost to a link reset was picked later than the last one seen, so such a slot has
+  // no bound here.
+  function automatic void check_retire_wait(int slot);
+    int waited;
+    if (slot_total[slot] == 0) begin
+      waited = cycle - slot_allocated[slot];
+      if (waited > empty_wait_worst) begin
+        empty_wait_worst = waited;
+      end
+      if (empty_bound_on && waited > EMPTY_RETIRE_WITHIN) begin
+        fail($sformatf("empty descriptor #%0d in slot %0d retired %0d cycles after its handshake in cycle %0d, over the bound of %0d",
+                       slot_serial[slot], slot, waited, slot_allocated[slot], EMPTY_RETIRE_WITHIN));
+      end
+      return;
+    end
+    if (slot_lost[slot]) begin
+      return;
+    end
+    waited = cycle - slot_last_request[slot];
+    if (waited > retire_wait_worst) begin
+      retire_wait_worst = waited;
+      retire_wait_slot = slot;
+    end
+    if (waited > RETIRE_WITHIN) begin
+      fail($sformatf("slot %0d (descriptor #%0d) retired %0d cycles after its last request in cycle %0d, over the bound of %0d",
+                     slot, slot_serial[slot], waited, slot_last_request[slot], RETIRE_WITHIN));
     end
   endfunction
 
@@ -521,6 +606,7 @@ module cri_tb;
           link_loss_allowance[c] -= missing[c];
           lost_requests += missing[c];
         end
+        slot_lost[slot] = 1'b1;
         $display("NOTE cycle %0d: slot %0d retired without %0d requests lost in output registers by the link reset",
                  cycle, slot, slot_total[slot] - slot_seen[slot]);
       end else begin
@@ -529,6 +615,7 @@ module cri_tb;
                        sector_address(slot_descriptor[slot], first_missing), first_missing));
       end
     end
+    check_retire_wait(slot);
     serial_last_request[slot_serial[slot]] = slot_last_request[slot];
     slot_held[slot] = 1'b0;
     slot_freed[slot] = cycle;
@@ -741,7 +828,7 @@ module cri_tb;
 
     valid_now = chan_valid;
     handshake = 1'b0;
-    if (cycle > watchdog_cycles) begin
+    if (cycle - test_start_cycle > watchdog_cycles) begin
       $display("ERROR cycle %0d: watchdog: test %s did not finish within %0d cycles (%0d descriptors held)",
                cycle, test_name, watchdog_cycles, held_count);
       $display("BENCH FAIL: watchdog in test %s", test_name);
@@ -799,6 +886,9 @@ module cri_tb;
       end
       if (held_count == NSLOTS && desc_ready) begin
         fail("desc_ready is high with every slot held");
+      end
+      if (intake_held_closed && desc_ready) begin
+        fail($sformatf("desc_ready is high while a mask copy drains %0d slots", held_count));
       end
       if (window_armed && window_start_cycle < 0 && accepted >= window_start_handshakes) begin
         window_start_cycle = cycle;
@@ -1194,6 +1284,18 @@ module cri_tb;
     return count;
   endfunction
 
+  // requests of every held slot still to come on a channel
+  function automatic int requests_left_on(int channel);
+    int count;
+    count = 0;
+    for (int slot = 0; slot < NSLOTS; slot++) begin
+      if (slot_held[slot]) begin
+        count += requests_left(slot, channel);
+      end
+    end
+    return count;
+  endfunction
+
   function automatic void withhold_all(bit withheld);
     for (int channel = 0; channel < NCHAN; channel++) begin
       credit_withheld[channel] = withheld;
@@ -1222,6 +1324,8 @@ module cri_tb;
     end
     $display("test %s: %0d descriptors accepted, %0d retired, %0d dropped, %0d requests, %0d lost to link resets, most slots held %0d",
              test_name, accepted, retired, dropped, total_requests, lost_requests, max_held);
+    $display("retire wait: at most %0d cycles after a slot's last request (slot %0d, bound %0d), %0d cycles from the handshake of an empty descriptor",
+             retire_wait_worst, retire_wait_slot, RETIRE_WITHIN, empty_wait_worst);
   endtask
 
   task automatic power_up();
@@ -1234,6 +1338,15 @@ module cri_tb;
     presetn = 1'b1;
     wait_ready(400);
     limits_wait_core = 1'b0;
+  endtask
+
+  // all three resets together between the tests of one run, each held for eight pclk cycles or more
+  task automatic reset_all();
+    monitor_on = 1'b0;
+    set_core_reset(1'b1);
+    set_link_reset(1'b1);
+    presetn = 1'b0;
+    wait_cycles(40);
   endtask
 
   function automatic real window_rate();
@@ -1429,10 +1542,12 @@ module cri_tb;
     int order [$];
     int expected [$];
     int left;
+    int first_batch;
 
     credit_withheld[channel] = 1'b1;
-    reused = accepted + random_range(1, 8);
-    for (int i = 0; i < 14; i++) begin
+    first_batch = NSLOTS * 7 / 16;
+    reused = accepted + random_range(1, first_batch / 2 + 1);
+    for (int i = 0; i < first_batch; i++) begin
       if (accepted + i == reused) begin
         send(rows_across((channel + 6) % NCHAN, 2, 1));
       end else begin
@@ -1444,8 +1559,8 @@ module cri_tb;
     while (slot_of_serial(reused) >= 0 && cycle - start < 200) begin
       @(tick);
     end
-    // at most 31 slots held, so that every descriptor is taken while the channel starves
-    for (int i = 0; i < 18; i++) begin
+    // at most NSLOTS - 1 slots held, so that every descriptor is taken while the channel starves
+    for (int i = first_batch; i < NSLOTS; i++) begin
       send(rows_across(channel, random_range(1, 4), random_range(1, 4)));
     end
     wait_handshakes(500);
@@ -1578,7 +1693,7 @@ module cri_tb;
     int start;
 
     start = cycle;
-    watchdog_cycles = cycle + 30000;
+    watchdog_cycles = cycle - test_start_cycle + 30000;
     points = NSLOTS + NSLOTS % 2;
     rounds = points;
     for (int channel = 0; channel < NCHAN; channel++) begin
@@ -1759,6 +1874,77 @@ module cri_tb;
     if (accepted != 260 || retired != 260) begin
       fail($sformatf("back_to_back: %0d of 260 descriptors retired", retired));
     end
+  endtask
+
+  // With reset masks a one-sector descriptor's channel is its address bits 3:0.
+  function automatic logic [127:0] one_sector(int channel);
+    return make_descriptor({39'(random64()), 4'(channel), 5'h0}, 32'h0, 1, 1, 8'(random64()), 16'h0);
+  endfunction
+
+  // Every slot holds a one-sector descriptor whose request leaves within a few cycles of the
+  // others', and from that cycle empty descriptors follow back to back. The intake gives the
+  // lowest free slot, so the empty descriptors keep recycling the low slots while the high ones
+  // wait their turn at the retire pick.
+  task automatic test_retire_rotation();
+    int requests_before;
+    int first_request;
+    int start;
+    watchdog_cycles = 12000;
+    credit_delay_low = 0;
+    credit_delay_high = 4;
+    for (int channel = 0; channel < NCHAN; channel++) begin
+      write_limit(channel, 1);
+    end
+    wait_config();
+
+    // every channel at its limit of 1, the credit withheld
+    withhold_all(1'b1);
+    for (int channel = 0; channel < NCHAN; channel++) begin
+      send(one_sector(channel));
+    end
+    wait_idle(500);
+    for (int channel = 0; channel < NCHAN; channel++) begin
+      if (xbar_outstanding[channel] != 1) begin
+        fail($sformatf("channel %0d has %0d requests outstanding at limit 1, expected 1", channel, xbar_outstanding[channel]));
+      end
+    end
+
+    // every slot waits with one request on a channel at its limit
+    requests_before = total_requests;
+    for (int i = 0; i < NSLOTS; i++) begin
+      send(one_sector(i % NCHAN));
+    end
+    wait_handshakes(500);
+    wait_cycles(40);
+    if (held_count != NSLOTS || total_requests != requests_before) begin
+      fail($sformatf("%0d slots held and %0d requests sent at the limits, expected all %0d slots and none",
+                     held_count, total_requests - requests_before, NSLOTS));
+      return;
+    end
+
+    // every credit in one cycle, and 3,000 empty descriptors from that cycle
+    withhold_all(1'b0);
+    for (int i = 0; i < 3000; i++) begin
+      send(finish_descriptor(random64(), random64(), 0, random_range(0, 100)));
+    end
+    empty_bound_on = 1'b1;
+    start = cycle;
+    first_request = -1;
+    while (total_requests < requests_before + NSLOTS && cycle - start < 200) begin
+      @(tick);
+      if (first_request < 0 && total_requests > requests_before) begin
+        first_request = cycle;
+      end
+    end
+    if (total_requests < requests_before + NSLOTS || cycle - first_request > 16) begin
+      fail($sformatf("%0d of %0d waiting requests sent in cycles %0d to %0d, not within 16 cycles of each other",
+                     total_requests - requests_before, NSLOTS, first_request, cycle));
+    end
+    $display("%0d waiting requests sent in cycles %0d to %0d, empty descriptors offered from cycle %0d", NSLOTS,
+             first_request, cycle, start);
+    wait_idle(8000);
+    end_checks();
+    $display("longest run of handshakes in consecutive cycles %0d", longest_handshake_run);
   endtask
 
   // Four long walks wait at one starved channel, each with four requests queued there. The slot
@@ -2119,6 +2305,8 @@ module cri_tb;
 
   // An APB reset with a write on the bus that must not complete, released with a transfer in the
   // first pclk cycle after.
+  int presetn_release_cycle = -1;
+
   task automatic apb_reset_pulse(int length, bit first_write, logic [11:0] first_address, logic [31:0] first_data,
                                  output logic [31:0] read_data);
     bit error;
@@ -2142,6 +2330,7 @@ module cri_tb;
     apb_penable = 1'b0;
     #(pclk_skew_ns);
     presetn = 1'b1;
+    presetn_release_cycle = cycle;
     if (first_write) begin
       software_limit[first_address[5:2]] = int'(first_data[5:0]);
     end
@@ -2219,18 +2408,23 @@ module cri_tb;
   endtask
 
   // An APB reset while a mask commit drains the slots. The commit's copy completes and the reset's
-  // copy follows it, so no descriptor is taken until every slot allocated before the drain has
-  // retired.
+  // copy follows it, so desc_ready stays low until every slot allocated before the drain has
+  // retired, and a descriptor taken after that is hashed with the committed masks or the reset's,
+  // never with those in force before the commit.
   task automatic test_apb_reset_drain();
     logic [31:0] data;
     bit draining [NSLOTS];
     int closed;
     int start;
     int waiting;
+    int commit_epoch;
     int accepted_before;
     watchdog_cycles = 8000;
     credit_delay_low = 20;
     credit_delay_high = 40;
+    write_masks(random_masks());
+    commit_masks();
+    wait_config();
     for (int i = 0; i < 12; i++) begin
       send_even(64, 4);
     end
@@ -2240,6 +2434,7 @@ module cri_tb;
     wait_cycles(40);
     write_masks(random_masks());
     commit_masks();
+    commit_epoch = candidate_high;
 
     // desc_ready low for eight cycles with a slot free and a descriptor offered: the drain has begun
     closed = 0;
@@ -2258,6 +2453,7 @@ module cri_tb;
       waiting += int'(slot_held[slot]);
     end
     accepted_before = accepted;
+    intake_held_closed = 1'b1;
     $display("mask commit drains %0d slots from cycle %0d, APB reset follows", waiting, cycle);
     apb_reset_pulse(6, 1'b0, CFG_STATUS, 32'h0, data);
     if (data != 32'h3) begin
@@ -2266,19 +2462,138 @@ module cri_tb;
 
     while (waiting != 0) begin
       @(tick);
-      if (accepted != accepted_before) begin
-        fail($sformatf("%0d descriptors accepted from #%0d, the last at edge %0d, while %0d slots allocated before the mask commit still drained",
-                       accepted - accepted_before, accepted_before, last_handshake_cycle, waiting));
-        break;
-      end
       waiting = 0;
       for (int slot = 0; slot < NSLOTS; slot++) begin
         draining[slot] = draining[slot] && slot_held[slot];
         waiting += int'(draining[slot]);
       end
     end
+    intake_held_closed = 1'b0;
+    if (accepted != accepted_before) begin
+      fail($sformatf("%0d descriptors accepted from #%0d while slots allocated before the mask commit still drained",
+                     accepted - accepted_before, accepted_before));
+    end
+    $display("drain ended with the last retire in cycle %0d", cycle);
+    candidate_low = commit_epoch;
     wait_config();
     wait_idle(6000);
+    end_checks();
+  endtask
+
+  // An APB reset while channel 8 has limit 0 and requests waiting on it. The reset's copy carries
+  // the reset masks, so it must drain every slot, and only its own limit of 8 lets channel 8 drain.
+  // The second round hashes on address bits 7:4, so that the reset masks can be told from those
+  // in force before.
+  task automatic test_apb_reset_limit0();
+    // Bounds in clk cycles from the release. The reset's copy reaches the core within about 26
+    // cycles. Channel 8 then has at most 42 requests to send (18 from the six descriptors, one a
+    // row from the others), at least one a cycle at its limit of 8 with credits back within four
+    // cycles, and the last slot retires within RETIRE_WITHIN, about 110 cycles in all. CFG_STATUS
+    // follows through the acknowledge's synchroniser and one more read.
+    localparam int CLOSE_WITHIN = 40;
+    localparam int DRAIN_WITHIN = 150;
+    localparam int STATUS_WITHIN = 200;
+    logic [31:0] data;
+    logic [31:0] status;
+    mask_set_t masks;
+    longint unsigned base_sector;
+    int shift;
+    int requests_before;
+    int release_cycle;
+    int closed;
+    int drained;
+    int reopened;
+    watchdog_cycles = 20000;
+    credit_delay_low = 0;
+    credit_delay_high = 4;
+    for (int round = 0; round < 2; round++) begin
+      shift = 4 * round;
+      if (round == 1) begin
+        for (int i = 0; i < NMASKS; i++) begin
+          masks[i] = 43'd1 << (shift + i);
+        end
+        write_masks(masks);
+        commit_masks();
+      end
+      write_limit(8, 0);
+      wait_config();
+
+      // six descriptors whose every sector hashes to channel 8, then six others
+      requests_before = channel_requests[8];
+      for (int i = 0; i < 6; i++) begin
+        base_sector = (random64() << (shift + 4)) | (longint'(8) << shift) | (random64() & ((longint'(1) << shift) - 1));
+        send(finish_descriptor(base_sector, longint'(16) << shift, 1, random_range(1, 3)));
+      end
+      for (int i = 0; i < 6; i++) begin
+        send_even(random_range(1, 8), random_range(1, 4));
+      end
+      wait_cycles(400);
+      if (channel_requests[8] != requests_before || held_count < 6) begin
+        fail($sformatf("at limit 0, channel 8 sent %0d requests and %0d slots wait, expected none and six or more",
+                       channel_requests[8] - requests_before, held_count));
+      end
+
+      // eight pclk cycles of APB reset, then CFG_STATUS in the first cycle after
+      $display("APB reset %0d from cycle %0d with %0d slots held, %0d requests waiting on channel 8", round, cycle,
+               held_count, requests_left_on(8));
+      apb_reset_pulse(4, 1'b0, CFG_STATUS, 32'h0, data);
+      release_cycle = presetn_release_cycle;
+      if (data != 32'h3) begin
+        fail($sformatf("CFG_STATUS read %h in the first cycle after the APB reset, expected copy busy and commit pending", data));
+      end
+
+      // The reset's copy closes the intake when it reaches the core, drains every slot with
+      // desc_ready low and then reopens it. Until it arrives the intake may stay open.
+      while (ready_seen && cycle - release_cycle <= CLOSE_WITHIN) begin
+        @(tick);
+      end
+      closed = cycle - release_cycle;
+      if (ready_seen) begin
+        fail($sformatf("desc_ready still high %0d cycles after the APB reset at limit 0, with %0d slots held", CLOSE_WITHIN, held_count));
+      end
+      intake_held_closed = 1'b1;
+      while (held_count != 0 && cycle - release_cycle <= DRAIN_WITHIN) begin
+        @(tick);
+      end
+      intake_held_closed = 1'b0;
+      drained = cycle - release_cycle;
+      if (held_count != 0) begin
+        fail($sformatf("%0d slots still held %0d cycles after the APB reset at limit 0", held_count, DRAIN_WITHIN));
+      end
+      while (!ready_seen && cycle - release_cycle <= DRAIN_WITHIN) begin
+        @(tick);
+      end
+      reopened = cycle - release_cycle;
+      if (!ready_seen) begin
+        fail($sformatf("desc_ready still low %0d cycles after the APB reset at limit 0", DRAIN_WITHIN));
+      end
+      forever begin
+        apb_read(CFG_STATUS, status);
+        if (status == 32'h0) begin
+          break;
+        end
+        if (cycle - release_cycle > STATUS_WITHIN) begin
+          fail($sformatf("CFG_STATUS still reads %h %0d cycles after the APB reset at limit 0", status, cycle - release_cycle));
+          break;
+        end
+      end
+      $display("APB reset %0d: desc_ready low %0d, slots drained %0d, desc_ready high %0d and CFG_STATUS 0 %0d cycles after the release",
+               round, closed, drained, reopened, cycle - release_cycle);
+      if (held_count != 0) begin
+        return;
+      end
+
+      // reset limits and masks in force
+      wait_config();
+      apb_expect(LIMIT + 12'd32, 32'd8, "LIMIT8 after the APB reset");
+      apb_expect(MASK_LO + 12'd8, 32'h2, "MASK1_LO after the APB reset");
+      for (int i = 0; i < 16; i++) begin
+        send_even(64, 4);
+      end
+      wait_cycles(60);
+      check_starved_limits("after an APB reset at limit 0");
+      wait_idle(4000);
+    end
     end_checks();
   endtask
 
@@ -2427,29 +2742,54 @@ module cri_tb;
     end_checks();
   endtask
 
-  initial begin : sequencer
-    void'($value$plusargs("test=%s", test_name));
-    void'($value$plusargs("seed=%d", seed));
-    random_state = 64'h9E37_79B9_7F4A_7C15 ^ (longint'(seed) * 64'h0000_0100_0000_01B3);
-    for (int i = 0; i < 4; i++) begin
-      void'(random64());
-    end
-    power_up();
-    case (test_name)
+  task automatic run_test(string name);
+    case (name)
       "workload": test_workload();
       "channel_rate": test_channel_rate();
       "credit_latency": test_credit_latency();
       "lane_fill": test_lane_fill();
       "back_to_back": test_back_to_back();
+      "retire_rotation": test_retire_rotation();
       "starved_retire": test_starved_retire();
       "random": test_random();
       "core_reset": test_core_reset();
       "link_reset": test_link_reset();
       "apb_reset": test_apb_reset();
       "apb_reset_drain": test_apb_reset_drain();
+      "apb_reset_limit0": test_apb_reset_limit0();
       "apb_regs": test_apb_regs();
-      default: fail($sformatf("unknown test %s", test_name));
+      default: fail($sformatf("unknown test %s", name));
     endcase
+  endtask
+
+  // +test takes one test or several separated by commas, each from its own power-up
+  initial begin : sequencer
+    string list;
+    string tests [$];
+    int from;
+    list = "workload";
+    void'($value$plusargs("test=%s", list));
+    void'($value$plusargs("seed=%d", seed));
+    random_state = 64'h9E37_79B9_7F4A_7C15 ^ (longint'(seed) * 64'h0000_0100_0000_01B3);
+    for (int i = 0; i < 4; i++) begin
+      void'(random64());
+    end
+    from = 0;
+    for (int i = 0; i <= list.len(); i++) begin
+      if (i == list.len() || list[i] == ",") begin
+        tests.push_back(list.substr(from, i - 1));
+        from = i + 1;
+      end
+    end
+    foreach (tests[i]) begin
+      test_name = tests[i];
+      if (i > 0) begin
+        reset_all();
+      end
+      test_start_cycle = cycle;
+      power_up();
+      run_test(test_name);
+    end
     finish_run();
   end
 
