@@ -9,7 +9,7 @@ signoff:
 	  scan-flush-part-final scan-flush-top test-scan-flush-top \
 	  check-slvt-part check-slvt-top test-check-slvt \
 	  check-floorplan-part-final cri_top-check-floorplan test-check-floorplan test-check-floorplan-top \
-	  sim check-targets test-check-targets \
+	  sim sim-nslots16 check-targets test-check-targets \
 	  flat-timing check-flat test-check-flat" \
 	OWN_CHECK_VARS="$(FINAL_DBS)" bash scripts/signoff_all.sh
 
