@@ -43,13 +43,13 @@
       "+test=channel_rate",
       "+test=credit_latency",
       "+test=lane_fill",
-      "+test=back_to_back",
+      "+test=back_to_back,retire_rotation",
       "+test=starved_retire",
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=core_reset",
       "+test=link_reset",
-      "+test=apb_reset",
+      "+test=apb_reset,apb_reset_drain,apb_reset_limit0",
       "+test=apb_regs"
     ]
   },
