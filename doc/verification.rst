@@ -3,12 +3,16 @@ Verification
 ============
 
 The top-level testbench (``tb/cri_tb.sv``) drives only the ports of ``cri_top``. ``make sim``
-runs it twelve times in Verilator, once for each test, and a thirteenth test,
-``test=apb_reset_drain``, as an open run: it fails on the frozen RTL (section Open failures), and
-``make sim`` passes only while it fails with exactly that check, so that its row in signoff/pending
-is looked at again when it changes.
+runs it fifteen times in Verilator, once for each test, and ``make sim-nslots16`` runs the same
+fifteen tests on a build with 16 slots (section Slot count). The sign-off command takes at most
+twelve runs, so its bench runs two groups of tests in one run each,
+``+test=back_to_back,retire_rotation`` and ``+test=apb_reset,apb_reset_drain,apb_reset_limit0``.
+``+test`` takes a list separated by commas, and the bench asserts all three resets together before
+each test after the first, with every count and check started afresh.
+
 The runs, their checks and the figures that they print are given in the Hoverfly-CRI specification
-(section Verification) and the Hoverfly-CRI interface specification (section Bench figures). The
+(section Verification) and the Hoverfly-CRI interface specification (section Bench figures), and
+the three tests added with the RTL of f9ece39 in sections Resets and Retire bound below. The
 ``channel_rate`` run also prints ``two_descriptor_rate``, measured as ``channel_rate`` but over 400
 cycles from 50 cycles after the first request of two descriptors that are alone on channel 0. Only two contexts then have work on the channel, so the
 figure falls to 0.80 when the outstanding loop grows to 10 cycles, while ``channel_rate`` with four
@@ -35,8 +39,10 @@ The check takes about 13,000 cycles.
 Checks at the ports
 ===================
 
-Every rule that the bench checks is stated in the Hoverfly-CRI interface specification. The checks
-run in every test, after ``power_up``, which asserts all three resets together and releases them.
+Every rule that the bench checks is stated in the Hoverfly-CRI interface specification, except the
+retire bound, which follows from the retire pick of the Hoverfly-CRI specification (section Retire
+bound). The checks run in every test, after ``power_up``, which asserts all three resets together
+and releases them.
 
 .. list-table::
    :header-rows: 1
@@ -47,13 +53,16 @@ run in every test, after ``power_up``, which asserts all three resets together a
      - Where
    * - ``desc_*``
      - the slot given is in range, holds no descriptor and did not retire in the handshake cycle.
-       ``desc_ready`` is low with every slot held, and low with ``desc_slot`` at 0 while the core is
-       in reset
+       ``desc_ready`` is low with every slot held, low with ``desc_slot`` at 0 while the core is
+       in reset, and low while a mask copy drains the slots in ``test=apb_reset_drain`` and
+       ``test=apb_reset_limit0``
      - ``accept_descriptor``, ``step``
    * - ``retire_*``
      - the slot holds a descriptor, every request of it has been presented, and the pulse comes two
-       or more cycles after its last ``chan_valid``. No pulse while the core is in reset
-     - ``check_retire``, ``step``
+       or more cycles after its last ``chan_valid`` and at most ``NSLOTS`` + 1 cycles after it
+       (section Retire bound), unless a link reset lost one of its requests. No pulse while the
+       core is in reset
+     - ``check_retire``, ``check_retire_wait``, ``step``
    * - ``chan_valid``, ``chan_data``
      - the slot holds a descriptor, bits 63:56 are 0, the attributes match, the sector is the next on
        that channel in walk order under a mask set that the descriptor may use, and it comes in cycle
@@ -120,8 +129,21 @@ ports).
        ``CFG_STATUS`` that must return 3, each started in the cycle in which ``presetn`` rises.
        ``CREDIT_ERR`` must keep its bit through the reset
    * - ``presetn`` during a mask commit's drain
-     - ``test=apb_reset_drain``: no descriptor may be taken until every slot allocated before the
-       drain has retired. It fails (section Open failures)
+     - ``test=apb_reset_drain``: masks are committed while 31 slots hold long descriptors, and an
+       APB reset of six ``pclk`` cycles follows once the commit has closed the intake.
+       ``desc_ready`` must stay low in every cycle until all 31 slots have retired, and every
+       descriptor taken after that must be hashed with the committed masks or the reset ones,
+       never with the masks in force before the commit
+     - a read of ``CFG_STATUS`` that must return 3
+   * - ``presetn`` with a credit limit of 0
+     - ``test=apb_reset_limit0``, in two rounds: ``LIMIT8`` is written to 0, six descriptors with
+       every sector on channel 8 and six others wait 400 cycles, and an APB reset of eight ``pclk``
+       cycles follows with ``rst_n`` and ``link_rst_n`` high. The reset's copy must close the intake
+       within 40 cycles of the release, every slot must retire within 150 with ``desc_ready`` low
+       until then, and ``CFG_STATUS`` must read 0 within 200. Then ``LIMIT8`` and ``MASK1_LO`` must
+       read their reset values, every starved channel must stop at exactly 8, and new descriptors
+       must be hashed with the reset masks. The second round hashes on address bits 7:4 before the
+       reset, so that a wrong mask set would be seen
      - a read of ``CFG_STATUS`` that must return 3
 
 The partition's own ``rst_n`` and ``link_rst_n`` come from the spine's bank registers, and the top's
@@ -142,12 +164,34 @@ reset tests drive them. The partition has no bench of its own.
      - 136 accepted and retired, 8,772 requests, 18 lost to link resets
    * - ``test=apb_reset``
      - pass
-     - 120 accepted and retired, 18,339 requests
+     - 120 accepted and retired, 17,507 requests (18,339 on the RTL frozen at dc3263c, whose copies
+       load limits only with the masks)
    * - ``test=apb_reset_drain``
-     - fail
+     - pass
      - 52 accepted and retired, 5,632 requests
+   * - ``test=apb_reset_limit0``
+     - pass
+     - 56 accepted and retired, 8,340 requests. ``desc_ready`` low 25 cycles after the release,
+       slots drained at 48 and 47, ``desc_ready`` high at 50 and 49, ``CFG_STATUS`` 0 at 70 in
+       both rounds
 
-Each run takes under half a second.
+The bench is built unoptimised (section Runs), so the longest run, ``test=credit_latency``, takes
+about 5 s.
+
+The two APB reset tests fail on the RTL frozen at dc3263c, which we built from that commit's
+``rtl/`` with the same bench. ``test=apb_reset_drain`` reads::
+
+    mask commit drains 31 slots from cycle 360, APB reset follows
+    ERROR cycle 372: desc_ready is high while a mask copy drains 31 slots
+    ERROR cycle 1606: 1 descriptors accepted from #33 while slots allocated before the mask commit still drained
+
+and ``test=apb_reset_limit0`` deadlocks as the copy of the APB reset holds the limits behind the
+drain that only its limit of 8 allows::
+
+    APB reset 0 from cycle 491 with 11 slots held, 17 requests waiting on channel 8
+    ERROR cycle 668: 11 slots still held 150 cycles after the APB reset at limit 0
+    ERROR cycle 668: desc_ready still low 150 cycles after the APB reset at limit 0
+    ERROR cycle 718: CFG_STATUS still reads 00000003 201 cycles after the APB reset at limit 0
 
 The six checks added to the reset runs (both credit checks around the core
 reset, the credits around the link release, ``CREDIT_ERR`` before and after the APB reset and
@@ -161,33 +205,162 @@ bench (``sector_rate`` 3.996, ``channel_rate`` 1.000, ``two_descriptor_rate`` 1.
 ``credit_latency`` 4, ``lane_fill_rate`` 3.986).
 
 
-Open failures
-=============
+Retire bound
+============
 
-``test=apb_reset_drain`` commits new masks while twelve long descriptors are in flight, waits until
-the commit's copy has closed the intake (``desc_ready`` low for eight cycles with slots free and a
-descriptor offered), and then applies an APB reset of six ``pclk`` cycles. The Hoverfly-CRI
-specification (section Configuration) and the interface specification (section Where requests meet)
-require the copy in flight to complete before the reset's copy, so the intake must stay closed until
-the 31 slots in flight have retired. The run reads::
+A slot that has sent its last request retires within ``NSLOTS`` + 1 cycles of that request's
+``chan_valid``, 33 cycles at 32 slots. We derive the bound from the retire path of the Hoverfly-CRI
+specification (section Pipeline). The last request is picked at edge L - 1 and shown in cycle L.
+The slot was marked generated ``RETIRE_DELAY`` edges after its last send, which is no later than
+edge L, and its busy bits pass the partition's busy register and the spine's bank register, so
+they read clear in the spine from edge L + 1. The slot is then a retire candidate in cycle L + 1,
+and ``retire_valid`` for it is loaded at edge L + 2 at the earliest, which is the two cycles of the
+interface specification. The pick starts from the slot after the last one retired and wraps
+around, so each other slot is picked at most once before it, and a pick is made in every cycle
+with a candidate. At most ``NSLOTS`` - 1 retires therefore come first, and the pulse comes in
+cycle L + ``NSLOTS`` + 1 at the latest.
 
-    mask commit drains 31 slots from cycle 252, APB reset follows
-    ERROR cycle 300: 1 descriptors accepted from #33, the last at edge 268, while 31 slots allocated before the mask commit still drained
-    BENCH FAIL: 1 errors in test apb_reset_drain
+An empty descriptor taken at edge A0 is written to the table at A1, read into a free context at A3
+and marked generated five edges later, so it is a candidate from cycle A8 and retires within
+A0 + ``NSLOTS`` + 8 (40 cycles at 32 slots). This holds only while a context is free and the walk
+queue is empty, so the bench checks it in ``test=retire_rotation`` alone. Every test checks the
+first bound for every slot whose requests were all seen. A request lost to a link reset was
+picked after the last one seen, so such a slot is not checked.
 
-The APB reset clears the copy's request on the ``pclk`` side of ``cri_cfg_sync``, so the core drops
-the waiting commit and reopens the intake with the masks that it loaded before the commit, until the
-reset's copy arrives and drains the slots again. Every descriptor is still hashed with one
-mask set, so the run finds no wrong request. The RTL is frozen, so the test stays failing until the
-RTL or the specification changes. ``make sim-open-apb_reset_drain`` runs it, and passes only while
-the run fails with this one check; a pass or any other failure fails the target. It has a row in
-signoff/pending and is not in the sign-off bench's run list.
+``test=retire_rotation`` sets every channel's limit to 1 and holds each at that limit with a
+request whose credit is withheld. It then fills every slot with a one-sector descriptor, two on
+each channel at 32 slots, and returns all 16 credits in one cycle, so that the 32 requests leave
+within eight cycles of each other. From that cycle ``desc_valid`` stays high with 3,000 empty
+descriptors (row length 0). The intake gives the lowest free slot, so the empty descriptors keep
+recycling the low slots while the high ones wait at the retire pick. On the RTL frozen at dc3263c,
+whose pick took the lowest slot first, the slots from 11 up retired only when the stream ended::
+
+    ERROR cycle 3382: slot 11 (descriptor #27) retired 3013 cycles after its last request in cycle 369, over the bound of 33
+    ERROR cycle 3383: slot 12 (descriptor #28) retired 3014 cycles after its last request in cycle 369, over the bound of 33
+
+.. list-table:: Longest wait from a slot's last request to its retire pulse, and from an empty
+   descriptor's handshake to its retire pulse (``make sim`` and ``make sim-nslots16``)
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Run
+     - 32 slots, after the last request (bound 33)
+     - 32 slots, empty descriptor
+     - 16 slots, after the last request (bound 17)
+     - 16 slots, empty descriptor
+   * - ``test=retire_rotation``
+     - 28
+     - 30 (bound 40)
+     - 17
+     - 14 (bound 24)
+   * - ``test=back_to_back``
+     - 4
+     - 70
+     - 4
+     - 30
+   * - ``test=starved_retire``
+     - 4
+     - 338
+     - 4
+     - 297
+   * - ``test=random``, seeds 1 and 2
+     - 3 and 3
+     - 1,520 and 1,482
+     - 3 and 3
+     - 2,613 and 588
+   * - ``test=link_reset``
+     - 4
+     - 302
+     - 3
+     - 249
+   * - every other run
+     - 3 or less
+     - 202 or less
+     - 3 or less
+     - 539 or less
+
+At 16 slots ``test=retire_rotation`` reaches the bound exactly, with every slot ready in the same
+cycle. Empty descriptors in the other runs wait in the walk queue behind long walks, which the bound
+does not cover.
+
+
+Slot count
+==========
+
+The specification accepts 16 to 32 descriptor slots at the same rate. ``make sim-nslots16`` copies
+the package into ``build/sim16`` with ``NSLOTS`` = 16, builds the bench against that copy and runs
+all fifteen tests, and it fails on any failure. The copy is generated and never committed. The bench
+takes its slot count from the package, and the tests that fill every slot size their batches from
+it. CI and ``make signoff`` run it after ``make sim``.
+
+.. list-table:: Bench figures at 32 and 16 slots (``make sim`` and ``make sim-nslots16``)
+   :header-rows: 1
+   :widths: 30 20 20 30
+
+   * - Figure
+     - 32 slots
+     - 16 slots
+     - Goal
+   * - ``sector_rate``
+     - 3.996
+     - 3.998
+     - 3.96 or more
+   * - ``lane_fill_rate``
+     - 3.986
+     - 3.966
+     - 3.96 or more
+   * - ``channel_rate``
+     - 1.000
+     - 1.000
+     - 0.99 or more
+   * - ``two_descriptor_rate``
+     - 1.000
+     - 1.000
+     - 0.99 or more
+   * - ``credit_latency``
+     - 4
+     - 4
+     - 6 or less
+
+On the RTL frozen at dc3263c the 16-slot build failed every run, because ``cri_top`` wired each
+partition's ``slot_busy`` to fixed 32-bit slices, so a slot retired before its requests left::
+
+    ERROR cycle 72: slot 0 (descriptor #0) retired in cycle 72, less than 2 cycles after its last request in cycle 71
+
+
+Runs
+====
+
+Verilator inlines the bench's tasks into one long process, and the C++ compiler took most of an
+hour to optimise it. ``make sim`` therefore builds the bench unoptimised, in about a minute, and
+the fifteen runs then take about 30 s in all. The sign-off command builds its own copy.
+
+With the RTL of f9ece39 and this bench, the sign-off command's bench and mutant checks gave these
+results at the top level.
+
+.. list-table:: Sign-off bench and mutants (``signoff run signoff/cri_top.toml -j 4``)
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Checks
+     - Result
+   * - ``--only design,bench``
+     - pass, all twelve runs, 6.8 s of simulation. The partition's own configuration gives the same
+       result through its four instances
+   * - ``--only mutants``
+     - pass, 29 of 30 caught with 3 proved equivalent, and 20 of 20 in control logic. The survivor
+       inverts ``free[0]`` in the sector generator's choice of an idle context pair
+   * - ``--only mutants --seed 2``
+     - pass. The survivor holds one bit of a lane arbiter's send mask. The mutants drawn in the
+       retire unit (the rotating pick's start) and in ``cri_cfg_sync`` (the mask flag, the mask
+       load and a reset mask value) were all caught, the first by the retire bound in
+       ``test=retire_rotation``
 
 
 Coverage
 ========
 
-Line and branch coverage over all twelve runs is measured by the sign-off command's coverage check
+Line and branch coverage over the sign-off bench's twelve runs is measured by the sign-off command's coverage check
 at each level, with ``make coverage`` (about four minutes on four cores). The top counts every file
 in ``rtl/`` and the partition its own six files, with each module counted once however many
 instances it has. The macro models in ``rtl/macro`` are compiled with coverage switched off,
@@ -301,10 +474,11 @@ the bad logs in ``tests/cases/target_logs``.
      - 5 by the cycle table
    * - descriptor slots from 16 to 32 at the same rate
      - same rate at 16 and 32
-     - not measured
-     - 32 only
+     - ``make sim-nslots16`` (every test at ``NSLOTS`` = 16, section Slot count)
+     - at 16 slots, ``sector_rate`` 3.998, ``lane_fill_rate`` 3.966, ``channel_rate`` 1.000,
+       ``two_descriptor_rate`` 1.000, ``credit_latency`` 4
 
 Open means that sign-off has not yet judged a routed database. The README's table gives the flow's
 own figures for these targets. The sector path starts inside the spine, so a testbench that reads
 only ports cannot time it, and it is held only by the cycle table (Hoverfly-CRI specification,
-section Pipeline). The bench runs only at ``NSLOTS`` = 32.
+section Pipeline).
