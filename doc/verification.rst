@@ -386,6 +386,11 @@ branches.
      - 100% (8 of 8)
      - none
 
+With the RTL of f9ece39 and the bench with the three tests added since, the top's coverage check
+(``signoff run signoff/cri_top.toml --only coverage -j 4``) reads 100% of lines (730 of 730) and
+98.3% of branches (238 of 242), with the same four arms not reached. The partition was not run
+again.
+
 The arm at line 183 needs a 1-sector row with two sectors left in it, and the other three a
 2-sector row entered at its second column. As we read the walk, neither can happen, because a walk of
 2-sector rows advances four sectors a group from column 0. The arms have no exclusion.
