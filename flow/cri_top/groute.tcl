@@ -21,14 +21,4 @@ proc set_global_routing_layer_adjustment {layer share} {
     grt_set_layer_adjustment $layer $share
 }
 
-# Long wires are buffered at global routing. On the routed top of d430420, 32
-# pins read over the slew limit at SS on four nets whose drivers stood 40 to
-# 112 um from their loads, which the global routes' estimate with its 40%
-# margin had put under the limit.
-rename repair_design rsz_repair_design
-proc repair_design {args} {
-    rsz_repair_design {*}$args -max_wire_length $::top_max_wire_length
-}
-set top_max_wire_length 80
-
 source flow/lib/groute.tcl
