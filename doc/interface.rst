@@ -242,7 +242,9 @@ its allocate broadcast has reached every partition.
 Retire pulses may come in consecutive cycles, at most one a cycle, in any order. Each accepted
 descriptor retires once, unless a core reset drops it, and only after every one of its requests has
 been presented on its channel. The retire pulse comes two or more cycles after the cycle of the
-slot's last ``chan_valid``.
+slot's last ``chan_valid``. Unless a link reset dropped one of the slot's requests, it also comes at
+most ``NSLOTS`` + 1 cycles after that cycle (33 at 32 slots), since the retire pick takes the slots
+in turn from the one after the last slot retired.
 
 
 Channels and credits
@@ -543,7 +545,8 @@ Where requests meet
    * - order of retire pulses
      - free, at most one a cycle
    * - a retire pulse and the last request of its slot
-     - the retire pulse comes two or more cycles after the slot's last ``chan_valid``
+     - the retire pulse comes two or more cycles and at most ``NSLOTS`` + 1 cycles after the slot's
+       last ``chan_valid``
 
 A credit limit of 0 stops its channel. Slots with requests on that channel do not retire until the
 limit is raised, and a mask commit made meanwhile cannot complete, because a later limit write or
