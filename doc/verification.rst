@@ -12,7 +12,7 @@ each test after the first, with every count and check started afresh.
 
 The runs, their checks and the figures that they print are given in the Hoverfly-CRI specification
 (section Verification) and the Hoverfly-CRI interface specification (section Bench figures), and
-the three tests added with the RTL of f9ece39 in sections Resets and Retire bound below. The
+``test=apb_reset_limit0`` and ``test=retire_rotation`` in sections Resets and Retire bound below. The
 ``channel_rate`` run also prints ``two_descriptor_rate``, measured as ``channel_rate`` but over 400
 cycles from 50 cycles after the first request of two descriptors that are alone on channel 0. Only two contexts then have work on the channel, so the
 figure falls to 0.80 when the outstanding loop grows to 10 cycles, while ``channel_rate`` with four
@@ -164,8 +164,7 @@ reset tests drive them. The partition has no bench of its own.
      - 136 accepted and retired, 8,772 requests, 18 lost to link resets
    * - ``test=apb_reset``
      - pass
-     - 120 accepted and retired, 17,507 requests (18,339 on the RTL frozen at dc3263c, whose copies
-       load limits only with the masks)
+     - 120 accepted and retired, 17,507 requests
    * - ``test=apb_reset_drain``
      - pass
      - 52 accepted and retired, 5,632 requests
@@ -178,20 +177,8 @@ reset tests drive them. The partition has no bench of its own.
 The bench is built unoptimised (section Runs), so the longest run, ``test=credit_latency``, takes
 about 5 s.
 
-The two APB reset tests fail on the RTL frozen at dc3263c, which we built from that commit's
-``rtl/`` with the same bench. ``test=apb_reset_drain`` reads::
-
-    mask commit drains 31 slots from cycle 360, APB reset follows
-    ERROR cycle 372: desc_ready is high while a mask copy drains 31 slots
-    ERROR cycle 1606: 1 descriptors accepted from #33 while slots allocated before the mask commit still drained
-
-and ``test=apb_reset_limit0`` deadlocks as the copy of the APB reset holds the limits behind the
-drain that only its limit of 8 allows::
-
-    APB reset 0 from cycle 491 with 11 slots held, 17 requests waiting on channel 8
-    ERROR cycle 668: 11 slots still held 150 cycles after the APB reset at limit 0
-    ERROR cycle 668: desc_ready still low 150 cycles after the APB reset at limit 0
-    ERROR cycle 718: CFG_STATUS still reads 00000003 201 cycles after the APB reset at limit 0
+Both APB reset tests and ``test=retire_rotation`` failed on the RTL before the mends of f9ece39,
+with the errors given in runs/rtl_mends.rst.
 
 The six checks added to the reset runs (both credit checks around the core
 reset, the credits around the link release, ``CREDIT_ERR`` before and after the APB reset and
@@ -232,11 +219,7 @@ request whose credit is withheld. It then fills every slot with a one-sector des
 each channel at 32 slots, and returns all 16 credits in one cycle, so that the 32 requests leave
 within eight cycles of each other. From that cycle ``desc_valid`` stays high with 3,000 empty
 descriptors (row length 0). The intake gives the lowest free slot, so the empty descriptors keep
-recycling the low slots while the high ones wait at the retire pick. On the RTL frozen at dc3263c,
-whose pick took the lowest slot first, the slots from 11 up retired only when the stream ended::
-
-    ERROR cycle 3382: slot 11 (descriptor #27) retired 3013 cycles after its last request in cycle 369, over the bound of 33
-    ERROR cycle 3383: slot 12 (descriptor #28) retired 3014 cycles after its last request in cycle 369, over the bound of 33
+recycling the low slots while the high ones wait at the retire pick.
 
 .. list-table:: Longest wait from a slot's last request to its retire pulse, and from an empty
    descriptor's handshake to its retire pulse (``make sim`` and ``make sim-nslots16``)
@@ -322,10 +305,6 @@ it. CI and ``make signoff`` run it after ``make sim``.
      - 4
      - 6 or less
 
-On the RTL frozen at dc3263c the 16-slot build failed every run, because ``cri_top`` wired each
-partition's ``slot_busy`` to fixed 32-bit slices, so a slot retired before its requests left::
-
-    ERROR cycle 72: slot 0 (descriptor #0) retired in cycle 72, less than 2 cycles after its last request in cycle 71
 
 
 Runs
@@ -386,7 +365,7 @@ branches.
      - 100% (8 of 8)
      - none
 
-With the RTL of f9ece39 and the bench with the three tests added since, the top's coverage check
+With the RTL of f9ece39 and the current bench, the top's coverage check
 (``signoff run signoff/cri_top.toml --only coverage -j 4``) reads 100% of lines (730 of 730) and
 98.3% of branches (238 of 242), with the same four arms not reached. The partition was not run
 again.
