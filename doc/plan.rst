@@ -679,6 +679,9 @@ only the ports of ``cri_top`` and has these runs.
        each retiring once
    * - ``test=starved_retire``
      - channels without credit for long stretches, with no retire before the last request of its slot
+   * - ``test=retire_rotation``
+     - every slot finished within a few cycles, then 3,000 empty descriptors back to back, with every
+       slot retired at most ``NSLOTS`` + 1 cycles after its last request
    * - ``test=random``
      - random committed masks and descriptors, all slots full, address wrap past bit 42, random
        credit delays, and the reference model's vectors
@@ -689,12 +692,16 @@ only the ports of ``cri_top`` and has these runs.
      - link reset alone in mid-traffic with no request uncounted, and an access in the first cycle after
    * - ``test=apb_reset``
      - APB reset alone in mid-traffic and during a copy, and an APB access in the first cycle after
+   * - ``test=apb_reset_drain``
+     - APB reset during a mask commit's drain, with the intake closed until the commit's masks load
+   * - ``test=apb_reset_limit0``
+     - APB reset while a channel's limit is 0 with its requests queued, which must drain and reopen
    * - ``test=apb_regs``
      - reset values, access errors, back-to-back writes and a mask commit during traffic, a limit
        change from 16 to 8, credit error status
 
 The figures and how they are measured are given in the Hoverfly-CRI interface specification, section
-Bench figures.
+Bench figures. ``make sim-nslots16`` runs every test again with ``NSLOTS`` at 16.
 
 
 Sizing
