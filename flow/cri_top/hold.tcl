@@ -40,9 +40,6 @@ proc repair_timing {args} {
                 lappend pins [get_full_name $pin]
             }
         }
-        foreach pin [short_endpoints [expr {$margin + $::endpoint_hold_extra}]] {
-            lappend pins $pin
-        }
         if {![llength $pins]} {
             break
         }
@@ -54,54 +51,4 @@ proc repair_timing {args} {
         puts [format "hold endpoints, round %d: %d pins buffered, hold WNS %.1f ps" $round \
             [llength [lsort -unique $pins]] [expr {[sta::worst_slack_cmd min] * 1e12}]]
     }
-}
-
-# Two kinds of endpoint get more margin than the rest, at their own pins.
-# Data from the top's clk input ports: the port budgets count from the
-# register nearest the mean clock arrival, which flat timing takes over both
-# levels' registers, 8.5 ps earlier at FF than over the top's alone, so flat
-# timing of d430420's layout read -2.6 ps at the intake (used_q[1]) where the
-# top read +5.9 ps. A second, earlier input delay on the ports instead put
-# hold buffers on desc_valid's shared net and cost 30 ps of setup at global
-# routing. The partitions' input pins: detailed routing took one path into
-# u_part_se/credit_limit[4] from +19.9 ps to -10.1 ps on the flow's terms on
-# that layout, past the stage's margin. An endpoint gets a buffer only where
-# setup can pay for it.
-set endpoint_hold_extra 12
-set endpoint_setup_floor 100
-proc short_endpoints {target} {
-    set inputs {}
-    foreach port [all_inputs] {
-        set name [get_full_name $port]
-        if {$name ni [concat $::flow_free_ports $::asynchronous_inputs] && $name ne $::clock_port
-                && $name ne "pclk"} {
-            lappend inputs $port
-        }
-    }
-
-    # A search frees the path objects of the one before, so names are read at once.
-    set names {}
-    foreach path [find_timing_paths -path_delay min -from $inputs -group_path_count 1000 \
-            -endpoint_path_count 1 -slack_max $target] {
-        set pin [get_property $path endpoint]
-        if {![get_property $pin is_port]} {
-            lappend names [get_full_name $pin]
-        }
-    }
-    foreach path [find_timing_paths -path_delay min -to [get_pins u_part_*/* -filter "direction==input"] \
-            -group_path_count 1000 -endpoint_path_count 1 -slack_max $target] {
-        lappend names [get_full_name [get_property $path endpoint]]
-    }
-    set names [lsort -unique $names]
-
-    set pins {}
-    foreach name $names {
-        set setup [lindex [find_timing_paths -to [get_pins $name] -path_delay max] 0]
-        if {$setup ne "" && [get_property $setup slack] > $::endpoint_setup_floor} {
-            lappend pins $name
-        }
-    }
-    puts [format "endpoints short of %.1f ps from the input ports or at the partitions: %d, %d with setup to spare" \
-        $target [llength $names] [llength $pins]]
-    return $pins
 }
