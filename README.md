@@ -23,7 +23,8 @@ hold -3.0 ps at FF on two endpoints into ``u_part_se/credit_limit[4]`` and 32 pi
 limit on four long nets, both listed in signoff/pending. ``make check-flat`` fails that layout's
 flat run on -2.6 ps of hold at the top's own input ports. Release 1.0 is not made: it needs a
 layout where both levels pass and the flat check passes. The pictures show the layout of 1cd39f4.
-The RTL is frozen at d3a516c.
+The RTL is that of f9ece39: the RTL frozen at d3a516c with four mends to the configuration copy,
+the retire pick and the partition slices of ``cri_top`` (runs/rtl_mends.rst).
 
 ![cri_part routed: cells by channel slice and unit, the four queue macros and the pins](runs/cri_part_route.png)
 
@@ -36,6 +37,8 @@ The RTL is frozen at d3a516c.
 | one channel, two descriptors alone on it | at least 0.99 a cycle | 1.000 | sign-off bench, b5110c9 |
 | credit to request | at most 6 cycles | 4 | sign-off bench, b5110c9 |
 | lane fill, 2- and 3-sector rows at stride 17 | at least 3.96 a cycle | 3.986 | sign-off bench, b5110c9 |
+| descriptor slots from 16 to 32 at the same rate | the rates above at 16 slots | sector 3.998, lane fill 3.966, channel 1.000, two descriptors 1.000, credit to request 4 | make sim-nslots16, doc/verification.rst (Slot count), f9ece39 |
+| retire after a slot's last request | at most NSLOTS + 1 cycles (interface, Descriptors and retire) | 28 of 33 at 32 slots, 17 of 17 at 16 (test=retire_rotation) | make sim and make sim-nslots16, f9ece39 |
 | coverage, lines and branches | 90% each | top 100% and 98.3%, partition 100% and 100% | doc/verification.rst, 3cc9d73 with the bench change of aa718f2 |
 | mutants caught | 85% of 30, 70% of 20 in control | partition 30 of 30 and 20 of 20; top 29 of 30 and 20 of 20 | sign-off's mutation check, 74a1d77 |
 | core clock, partition | 1.25 ns at SS with OCV | routed: setup +97.5 ps at SS, hold +2.7 ps at FF; SIGNOFF PASS | partition sign-off (--record), runs/clean_signoff.rst, make signoff at 1cd39f4 |
@@ -63,8 +66,8 @@ port budget, and the top's die is 230.256 x 203.040 um on it.
 ## Status
 
 Closed: specification and interface; reference model and its tests; Murphi models of the slot life
-cycle and the pick pipeline; full RTL at NSLOTS = 32 with all 18 macros, frozen at d3a516c; the
-self-checking bench (twelve runs passing, and an open run, below; mutants and coverage in CI); both
+cycle and the pick pipeline; full RTL at NSLOTS = 32 with all 18 macros (f9ece39); the
+self-checking bench (fifteen runs passing, at 32 and at 16 slots; mutants and coverage in CI); both
 levels from RTL to GDS by ``make signoff`` from a clean checkout (1cd39f4, runs/clean_signoff.rst),
 each SIGNOFF PASS on that layout: the partition on the 52% outline with its final port budgets, its
 ECO round in the detailed routing session and a hold ECO by threshold voltage; the top with its
@@ -100,16 +103,14 @@ Open, in the order of the next work:
 - Release 1.0: ``make signoff`` passing every step from a clean checkout, then ``signoff run
   --release`` at both levels and ``make handoff`` on that layout. ``--release`` was tried on the
   partition of 1cd39f4's layout and passed (28 passed); it was not tried on the top.
-- The bench's ``apb_reset_drain`` run fails on the frozen RTL: an APB reset during a mask
-  commit's drain drops the commit, where the specification has the copy in flight complete first
-  (doc/verification.rst, Open failures). ``make sim`` runs it as an open run.
 - The floorplan keeps a hold buffer room beside each queue macro that no hold buffer uses now.
 
 ## Use
 
 | command | what it does |
 | --- | --- |
-| `make sim` | every bench run in Verilator (`make sim-workload` for one), and the open run `sim-open-apb_reset_drain`, which must fail with its listed check |
+| `make sim` | every bench run in Verilator (`make sim-workload` for one) |
+| `make sim-nslots16` | every bench run again on a build with 16 slots |
 | `make model` | the Murphi models (needs Debian's rumur; outside CI) |
 | `make cri_part-final` | the partition from RTL to its routed database and GDS in build/cri_part |
 | `make cri_part-droute` | the partition's detailed route and, in the same session, its ECO round (8_droute and 8_eco) |
