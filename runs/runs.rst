@@ -469,3 +469,39 @@ before the top level. A dash is a figure that the stage does not produce.
      - -
      - -
      - every partition port group met; the miss is at the top's own input ports
+   * - cri_part on the RTL of f9ece39 (Four RTL mends and their layout)
+     - f9ece39
+     - 9_final, GDS, sign-off
+     - +97.5
+     - 0
+     - +2.7
+     - 0
+     - 0
+     - SIGNOFF PASS, 29 passed; the same layout as d430420's (its RTL did not change)
+   * - cri_top global routing, wires held to 80 um and 12 ps more hold margin from the input ports and at the partition pins (Four RTL mends and their layout)
+     - e1603ae
+     - 7_groute
+     - -1,602.2
+     - -200,683
+     - +10.0
+     - 0
+     - -
+     - 1,657 long-wire buffers; setup +50.9 before the hold buffers, then 71 nets detoured around u_part_nw
+   * - cri_top global routing, the 12 ps alone (Four RTL mends and their layout)
+     - fd55034
+     - 7_groute
+     - -2,503.7
+     - -441,596
+     - -41.1
+     - 0
+     - -
+     - 924 endpoint buffers, 109 nets detoured from the corridor's west end
+   * - cri_top global routing with d430420's settings (Four RTL mends and their layout)
+     - 53e27b9
+     - 7_groute
+     - +41.4
+     - 0
+     - -9.3
+     - 0
+     - -
+     - hold in the flow's terms, worst on a scan hop into the walker (row3_q[4]/SI)
