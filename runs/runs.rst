@@ -483,7 +483,7 @@ before the top level. A dash is a figure that the stage does not produce.
      - 7_groute
      - -1,602.2
      - -200,683
-     - +10.0
+     - not read
      - 0
      - -
      - 1,657 long-wire buffers; setup +50.9 before the hold buffers, then 71 nets detoured around u_part_nw
