@@ -93,9 +93,9 @@ Open, in the order of the next work:
 - The top's hold on d430420's layout: -3.0 ps at FF on two endpoints into
   ``u_part_se/credit_limit[4]``; global routing left the path with 19.9 ps on the SDC's terms and
   the route took 30 ps of it, for a cause not yet found; the hold ECO by threshold voltage has
-  nothing left to slow there (row ``cri_top:slack``).
+  nothing left to slow there (row ``cri_top:slack:hold/func/FF``).
 - The top's slew on d430420's layout: 32 pins over 0.32 ns at SS on four nets whose drivers stand
-  40 to 112 um from their loads (row ``cri_top:electrical``). Both top misses need a top ECO that
+  40 to 112 um from their loads (row ``cri_top:electrical:slew/*/SS``). Both top misses need a top ECO that
   routes, or buffering of long nets before the route.
 - The ECO round's second route is not incremental: on the partition it met 14,682 violations in
   its first pass and took 17 passes, the same in both clean runs; the top has no ECO route for
