@@ -63,3 +63,63 @@ Each test was run with the same bench on the ``rtl/`` of dc3263c and of f9ece39.
 
 On f9ece39 all fifteen runs pass at 32 and at 16 slots. Because the limits now load before the
 drain, ``test=apb_reset`` presents 17,507 requests where it presented 18,339 on dc3263c.
+
+Layout
+------
+
+The flow ran stage by stage in one build area on 2026-12-25, with make's own targets. The
+partition's stages rebuilt from its unchanged sources to the same layout as d430420's: detailed
+routing in 7,458 s, then SIGNOFF PASS with 29 checks passed (setup +97.5 ps at SS, hold +2.7 ps at
+FF, 24.4 mW). The top was rebuilt from synthesis on the partition's early views.
+
+.. list-table:: The top's global routing on f9ece39
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Settings
+     - Setup at the stage's end
+     - Hold (flow's terms)
+     - Nets detoured by over 60 um
+   * - wires held to 80 um, 12 ps more hold margin from the input ports and at the partition pins
+     - -1,602.2 ps
+     - not read
+     - 71
+   * - the 12 ps alone
+     - -2,503.7 ps
+     - -41.1 ps
+     - 109
+   * - d430420's settings
+     - +41.4 ps
+     - -9.3 ps
+     - 0
+
+With the wires held to 80 um, repair_design added 1,657 buffers on 1,088 nets (842 long wires) and
+setup repair still reached +50.9 ps. In both trials the damage came after the hold buffers: the
+incremental global route took nets around ``u_part_nw`` from the corridor's west end, where the
+descriptor and APB ports and the intake lie (``part_wr_data[6]``: 23 um between its pins, 222 um of
+guides, and 1,574 ps on its inverter). The endpoint round with the extra 12 ps had buffered 924
+endpoints and still left -7.9 ps. Both settings were taken out again.
+
+With d430420's settings, the bounded hold repair stopped at its 1% buffer bound with 568 buffers and
+-43.3 ps, and the endpoint round buffered 675, 44 and 14 pins, leaving -7.9 ps. The worst hold path
+after the stage is a scan hop from ``u_cfg_sync.u_request_sync.sync_q`` into
+``u_sector_gen.g_context[1].u_walker.row3_q[4]``/SI, whose capture clock passes a split leaf buffer
+of 99.5 ps.
+
+Detailed routing did not converge in the time left. It started at 08:06 and was stopped at 10:32 in
+its eighth pass::
+
+    pass       0       1       2      3      4      5      6
+    violations 40,950  14,135  11,922 2,749  1,608  1,321  1,069
+
+The fifth pass alone took 24 min 44 s (1 h 32 min of processor time on 12 threads), where d430420's
+top routed clean in nine passes in 5,676 s. Its violations were not located: the router writes its
+report only at the end. The top of f9ece39 therefore has no routed layout, no sign-off and no flat
+run yet.
+
+The project's own checks that do not need the top's layout passed on f9ece39 and the partition's
+final database: ``reset-x``, ``test-reset-x``, ``scan-flush-part-final``, ``check-slvt-part``,
+``test-check-slvt``, ``check-floorplan-part-final``, ``test-check-floorplan``, ``sim``,
+``sim-nslots16``, ``check-targets``, ``test-check-targets`` and ``test-check-flat``. The others
+(``scan-flush-top``, ``test-scan-flush-top``, ``check-slvt-top``, ``cri_top-check-floorplan``,
+``test-check-floorplan-top``, ``flat-timing``, ``check-flat``) were not run.

@@ -505,3 +505,12 @@ before the top level. A dash is a figure that the stage does not produce.
      - 0
      - -
      - hold in the flow's terms, worst on a scan hop into the walker (row3_q[4]/SI)
+   * - cri_top detailed routing on that global route (Four RTL mends and their layout)
+     - 53e27b9
+     - 8_droute, stopped in pass 7
+     - -
+     - -
+     - -
+     - -
+     - 1,069
+     - 40,950 violations after the first pass; passes of up to 25 min
