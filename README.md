@@ -10,21 +10,26 @@ doc/interface.rst.
 
 ![cri_top routed: the spine's cells by unit in the corridor, the two descriptor tables, the four partitions, the channels and the empty notch](runs/cri_top_route.png)
 
-Both levels last read SIGNOFF PASS together on the layout that ``make signoff`` built from a clean
-checkout of 1cd39f4 (runs/clean_signoff.rst; cri_part 27 passed, cri_top 28, levels included), but
-flat timing of that layout missed hold at ``u_part_se``'s inputs (-9.1 ps configuration, -0.2 ps
-credits). The current flow (d430420) writes the partition's views with the clock pin's slew and
-repairs the top's hold at the partition clock pins with 10 ps more margin. ``make signoff`` from a
-clean checkout of d430420 (16:35 to 20:39 UTC on 2026-12-24, 14,628 s, runs/release_attempt.rst)
-closed the partition inputs in flat timing (credits +10.1 ps, configuration +2.9 ps) and signed off
-the same partition layout again (SIGNOFF PASS, 28 passed), but the top on it reads SIGNOFF OPEN
-(26 passed, levels included, with --record):
-hold -3.0 ps at FF on two endpoints into ``u_part_se/credit_limit[4]`` and 32 pins over the slew
-limit on four long nets, both listed in signoff/pending. ``make check-flat`` fails that layout's
-flat run on -2.6 ps of hold at the top's own input ports. Release 1.0 is not made: it needs a
-layout where both levels pass and the flat check passes. The pictures show the layout of 1cd39f4.
 The RTL is that of f9ece39: the RTL frozen at d3a516c with four mends to the configuration copy,
-the retire pick and the partition slices of ``cri_top`` (runs/rtl_mends.rst).
+the retire pick and the partition slices of ``cri_top`` (runs/rtl_mends.rst). Only the spine and
+``cri_top`` changed. On f9ece39 the partition rebuilt to the same layout as before and reads SIGNOFF
+PASS (29 passed, 2026-12-25), but the top has no routed layout yet: its detailed route was stopped
+at 1,069 violations after seven passes, so the top's sign-off and the flat run have not been made
+on the mended RTL. The top's figures below are those of the RTL before the mends.
+
+On that RTL, both levels last read SIGNOFF PASS together on the layout that ``make signoff`` built
+from a clean checkout of 1cd39f4 (runs/clean_signoff.rst; cri_part 27 passed, cri_top 28, levels
+included), but flat timing of that layout missed hold at ``u_part_se``'s inputs (-9.1 ps
+configuration, -0.2 ps credits). The current flow (d430420) writes the partition's views with the
+clock pin's slew and repairs the top's hold at the partition clock pins with 10 ps more margin.
+``make signoff`` from a clean checkout of d430420 (16:35 to 20:39 UTC on 2026-12-24, 14,628 s,
+runs/release_attempt.rst) closed the partition inputs in flat timing (credits +10.1 ps,
+configuration +2.9 ps) and signed off the same partition layout again (SIGNOFF PASS, 28 passed),
+but the top on it reads SIGNOFF OPEN (26 passed, levels included, with --record): hold -3.0 ps at FF
+on two endpoints into ``u_part_se/credit_limit[4]`` and 32 pins over the slew limit on four long
+nets, both listed in signoff/pending. ``make check-flat`` fails that layout's flat run on -2.6 ps of
+hold at the top's own input ports. Release 1.0 is not made: it needs a layout of the current RTL
+where both levels pass and the flat check passes. The pictures show the layout of 1cd39f4.
 
 ![cri_part routed: cells by channel slice and unit, the four queue macros and the pins](runs/cri_part_route.png)
 
@@ -83,6 +88,12 @@ through global placement with its early sign-off and floorplan check, the top's 
 the own checks. It passed in 2,247 s on 08c6171.
 
 Open, in the order of the next work:
+
+- The top on f9ece39: global routing with the flow's settings reached setup +41.4 ps and hold
+  -9.3 ps in the flow's terms with no detoured net, but detailed routing went from 40,950
+  violations to 1,069 in seven passes of up to 25 minutes and was stopped (runs/rtl_mends.rst).
+  Its violations are not located yet. Then the top's sign-off, flat timing and the own checks on
+  the top's layout, which were not run on the mended RTL.
 
 - The top's hold at its own input ports in flat timing: -2.6 ps at FF (``desc_valid`` and
   ``desc_data`` into the intake, one scan input), the port budgets' reference 8.5 ps earlier flat
