@@ -85,7 +85,8 @@ project's own checks, each seen to fail on a bad input (the four-state reset che
 through every chain, the SLVT share, both floorplan checks, the targets check, the abstract
 comparison, the flat check). CI (.ci/run) runs the bench, coverage and mutants through sign-off, the partition
 through global placement with its early sign-off and floorplan check, the top's early sign-off and
-the own checks. It passed in 2,247 s on 08c6171.
+the own checks. It passed (14 steps) in about 24 minutes on a clean clone of 752bf5d with an empty
+HOME, run on this machine on 2026-12-25.
 
 Open, in the order of the next work:
 
