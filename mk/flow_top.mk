@@ -19,9 +19,10 @@ TOP_INPUTS_3_pdn := $(TOP)/2_floorplan.hash $(TOP_COMMON) flow/lib/pdn.tcl flow/
 TOP_INPUTS_4_gplace := $(TOP)/3_pdn.hash $(TOP_COMMON) $(TOP_SDC) flow/lib/gplace.tcl \
 	flow/lib/scan_stitch.tcl
 TOP_INPUTS_5_place := $(TOP)/4_gplace.hash $(TOP_COMMON) $(TOP_SDC) flow/lib/place.tcl
-TOP_INPUTS_6_cts := $(TOP)/5_place.hash $(TOP_COMMON) $(TOP_SDC) flow/lib/cts.tcl flow/cri_top/clock.tcl
+TOP_INPUTS_6_cts := $(TOP)/5_place.hash $(TOP_COMMON) $(TOP_SDC) flow/lib/cts.tcl flow/cri_top/clock.tcl \
+	flow/cri_top/hold_cells.tcl
 TOP_INPUTS_7_groute := $(TOP)/6_cts.hash $(TOP_COMMON) $(TOP_SDC) flow/lib/groute.tcl flow/cri_top/groute.tcl \
-	flow/cri_top/hold.tcl
+	flow/cri_top/hold.tcl flow/cri_top/hold_cells.tcl
 # The top is routed on the partition's early views, which routing does not
 # time. Its ECO round (flow/lib/droute.tcl with ECO_STAGE) would be timed on
 # the routed partition's views; it is not part of the flow yet.

@@ -269,3 +269,6 @@ for {set round 0} {$round < 3} {incr round} {
 }
 puts "clock leaves split: $splits"
 estimate_parasitics -placement
+
+# The clock tree stage's hold repair may use the kit's delay cells.
+source flow/cri_top/hold_cells.tcl

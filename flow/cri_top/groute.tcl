@@ -1,5 +1,7 @@
 # The top's global routing stage: the shared stage (flow/lib/groute.tcl) with
-# the top's bounded hold repair (flow/cri_top/hold.tcl).
+# the top's bounded hold repair (flow/cri_top/hold.tcl), which may use the
+# kit's delay cells (flow/cri_top/hold_cells.tcl).
+source flow/cri_top/hold_cells.tcl
 source flow/cri_top/hold.tcl
 
 # The top keeps half of M2 rather than the shared stage's 60%. On the

@@ -1,0 +1,98 @@
+The top's hold repair with the kit's delay cells
+================================================
+
+The top of f9ece39 did not finish its detailed route with the flow of 53e27b9: 1,069 violations
+were left after seven passes of up to 25 minutes (record Four RTL mends and their layout). This
+record finds where they lay and what put them there, and the change to the top's hold repair that
+followed.
+
+Where the route failed
+----------------------
+
+The same detailed route was run again outside the flow from the same ``7_groute.odb`` (12 threads,
+``-drc_report_iter_step 1``), only to write a report after each pass, and counted in 10 um bins.
+It reached the same counts (40,950 after the first pass, 14,135 and 11,922 after the next two) and
+was stopped in its fourth pass. After the router's second optimisation iteration (its third pass)
+the bins with the most violations were::
+
+    bin (um)        x 0-10,  y 120-130   1,053 violations
+                    x 10-20, y 120-130     593
+                    x 0-10,  y 130-140     437
+                    next: the corridor's edges under u_part_nw and over u_part_sw (x 30-50,
+                    y 70 and 130), 150 to 350 each
+
+The corner at x 0 to 20 um, y 110 to 137 um lies between the west edge, where the descriptor and
+APB ports enter, and ``u_part_nw``'s lower edge. It holds the intake's queue (the 32 entries'
+slot numbers, each written from nets of 30 to 40 loads), the steer's allocation registers and the
+APB read data. The nets with most violations there were the queue's write nets (``net5299``,
+``net5285``, ``net5287``) and their select logic (``net5429``, ``net5250``); a third of all the
+violations there were spacing to the supply rails (VSS 283, VDD 224).
+
+A count of the cells in 10 um bins over the same database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - 7_groute of
+     - hold cells
+     - within 20 um of the west edge
+     - of them on desc_data
+     - most crowded bin
+     - most pins in a bin
+   * - 53e27b9 (BUFx2 only)
+     - 7,294
+     - 2,449
+     - 592
+     - 86.0% (x 10-20, y 120-130)
+     - 3,671
+   * - this change (HB4xp67 in hold repair)
+     - 3,472
+     - 1,036
+     - 229
+     - 82.0% (x 0-10, y 110-120)
+     - 3,030
+
+The hold cells are the cause that the flow controls: about five BUFx2 on each ``desc_data``
+input and six or seven on each of many hops out of the intake's input registers
+(``input_desc_q``), whose clock passes the intake's input gate. On one such scan hop, from
+``u_intake.input_desc_q[41]`` to ``u_intake.used_q[14]``/SI, the launching clock came 68 ps
+before the capturing one at FF (placement parasitics), and six BUFx2 stood in a row.
+
+The change
+----------
+
+The flow bars every ``*xp*`` cell, and with them the kit's delay cells. HB4xp67 in RVT gives
+about 36 ps at FF (a fanout of one) on 0.102 um², against BUFx2's 13 ps on 0.073 um², so a hold
+path takes about a third of the cells and pins. The top's hold repair, in the clock tree stage
+and at global routing, now may use HB1xp67 to HB4xp67 in RVT (``flow/cri_top/hold_cells.tcl``);
+every other step keeps them barred, and the partition's flow is unchanged. The repair picks
+HB4xp67.
+
+Global routing
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - 53e27b9
+     - this change
+   * - 6_cts hold cells
+     - -
+     - 3,025 HB4xp67, hold +4.8 ps, setup -10.3 ps; 552 s
+   * - 7_groute hold repair
+     - 568 buffers to the 1% bound (-43.3 ps), then 675, 44 and 14 endpoint buffers
+     - 236 buffers, +10.0 ps (the margin); no endpoint round
+   * - 7_groute setup
+     - +41.4 ps
+     - +8.6 ps
+   * - 7_groute wire length
+     - 650,818 um
+     - 632,883 um
+   * - 7_groute time
+     - 1,090 s
+     - 1,468 s (beside the route above)
+
+Setup fell to +8.6 ps because a delay cell can sit on a long path as well as a short one: the
+worst path, from a walker's ``length_q[5]`` to its ``count_q[3]``, starts with ``hold11109``
+(HB4xp67, 118 ps at SS), which a scan hop from the same register needs.
