@@ -2,7 +2,15 @@
 
 # cri_top flow, stage by stage
 # The stages keep hash files as the partition's do. The partition enters as
-# the abstract of its globally routed block, from synthesis on.
+# the abstract of its globally routed block from synthesis to placement, so
+# that the top is placed beside the partition's detailed route; the two
+# abstracts have the same LEF. From the clock tree on, the top is built on
+# the routed block's views. The globally routed block's clock reaches its
+# registers later once routed (the view's max_clock_tree_path, 189.3 ps at FF
+# early and 225.2 ps routed, on the partition of f9ece39), and its input hold
+# arcs grow with it (credit_limit: by 14.6 to 33.2 ps at FF), which is hold
+# that a top balanced and repaired on the early views loses at those inputs
+# (runs/top_hold_cells.rst).
 TOP := build/cri_top
 TOP_ENV := BLOCK=cri_top BUILD=$(TOP)
 TOP_RTL := $(shell echo 'source flow/cri_top/setup.tcl; puts [join $$rtl_files]' | tclsh)
@@ -10,6 +18,8 @@ TOP_COMMON := flow/lib/platform.tcl flow/lib/openroad.tcl flow/cri_top/setup.tcl
 TOP_SDC := constraints/cri_top.func.sdc
 TOP_VIEWS := $(PART)/views_early/cri_part.lef $(PART)/views_early/cri_part_slow.lib \
 	$(PART)/views_early/cri_part_fast.lib
+
+TOP_ROUTED_VIEWS := $(PART)/views/cri_part.lef $(PART)/views/cri_part_slow.lib $(PART)/views/cri_part_fast.lib
 
 TOP_INPUTS_1_synth := $(TOP_RTL) $(TOP_VIEWS) flow/lib/platform.tcl flow/cri_top/setup.tcl \
 	flow/lib/synth.tcl
@@ -20,13 +30,12 @@ TOP_INPUTS_4_gplace := $(TOP)/3_pdn.hash $(TOP_COMMON) $(TOP_SDC) flow/lib/gplac
 	flow/lib/scan_stitch.tcl
 TOP_INPUTS_5_place := $(TOP)/4_gplace.hash $(TOP_COMMON) $(TOP_SDC) flow/lib/place.tcl
 TOP_INPUTS_6_cts := $(TOP)/5_place.hash $(TOP_COMMON) $(TOP_SDC) flow/lib/cts.tcl flow/cri_top/clock.tcl \
-	flow/cri_top/hold_cells.tcl
+	flow/cri_top/hold_cells.tcl $(TOP_ROUTED_VIEWS)
 TOP_INPUTS_7_groute := $(TOP)/6_cts.hash $(TOP_COMMON) $(TOP_SDC) flow/lib/groute.tcl flow/cri_top/groute.tcl \
-	flow/cri_top/hold.tcl flow/cri_top/hold_cells.tcl
-# The top is routed on the partition's early views, which routing does not
-# time. Its ECO round (flow/lib/droute.tcl with ECO_STAGE) would be timed on
-# the routed partition's views; it is not part of the flow yet.
-TOP_ROUTED_VIEWS := $(PART)/views/cri_part.lef $(PART)/views/cri_part_slow.lib $(PART)/views/cri_part_fast.lib
+	flow/cri_top/hold.tcl flow/cri_top/hold_cells.tcl $(TOP_ROUTED_VIEWS)
+# Routing does not time. The top's ECO round (flow/lib/droute.tcl with
+# ECO_STAGE) would be timed on the routed partition's views; it is not part of
+# the flow yet.
 TOP_INPUTS_8_droute := $(TOP)/7_groute.hash $(TOP_COMMON) flow/lib/droute.tcl flow/lib/route.tcl
 # Setup, then hold, mended by threshold voltage on the extracted route, timed
 # on the routed partition's views (flow/lib/vt_setup.tcl, flow/lib/vt_swap.tcl).
@@ -76,11 +85,11 @@ $(TOP)/4_gplace.odb: $(TOP)/4_gplace.hash $(TOP)/3_pdn.odb
 $(TOP)/5_place.odb: $(TOP)/5_place.hash $(TOP)/4_gplace.odb
 	$(call top_stage,5_place,$(OPENROAD) flow/lib/place.tcl)
 
-$(TOP)/6_cts.odb: $(TOP)/6_cts.hash $(TOP)/5_place.odb
-	$(call top_stage,6_cts,$(OPENROAD) flow/lib/cts.tcl)
+$(TOP)/6_cts.odb: $(TOP)/6_cts.hash $(TOP)/5_place.odb $(PART)/views/cri_part.lef
+	$(call top_stage,6_cts,BLOCK_VIEWS=$(PART)/views $(OPENROAD) flow/lib/cts.tcl)
 
-$(TOP)/7_groute.odb: $(TOP)/7_groute.hash $(TOP)/6_cts.odb
-	$(call top_stage,7_groute,$(OPENROAD) flow/cri_top/groute.tcl)
+$(TOP)/7_groute.odb: $(TOP)/7_groute.hash $(TOP)/6_cts.odb $(PART)/views/cri_part.lef
+	$(call top_stage,7_groute,BLOCK_VIEWS=$(PART)/views $(OPENROAD) flow/cri_top/groute.tcl)
 
 $(TOP)/8_droute.odb: $(TOP)/8_droute.hash $(TOP)/7_groute.odb
 	$(call top_stage,8_droute,$(OPENROAD) flow/lib/droute.tcl)

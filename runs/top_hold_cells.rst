@@ -96,3 +96,49 @@ Global routing
 Setup fell to +8.6 ps because a delay cell can sit on a long path as well as a short one: the
 worst path, from a walker's ``length_q[5]`` to its ``count_q[3]``, starts with ``hold11109``
 (HB4xp67, 118 ps at SS), which a scan hop from the same register needs.
+
+The partition's early and routed views
+--------------------------------------
+
+The top was built to global routing on the views of the globally routed partition
+(``views_early``) and timed on the routed partition's views only from its setup stage on. On
+d430420's layout, hold at the credit inputs went from +9.85 ps at global routing (with the flow's
+18 ps at the partition clock pins) to -20.0 ps at the hold stage, for a cause not then found
+(record Release attempt). The two sets of views of the partition of f9ece39 (the same LEF) differ
+so, at FF, the routed view less the early one:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Arc
+     - Pins
+     - Difference (ps): least, median, most
+   * - clock pin, max_clock_tree_path
+     - 1
+     - +35.8 (189.3 to 225.2)
+   * - clock pin, min_clock_tree_path
+     - 1
+     - +5.1
+   * - hold, credit_limit
+     - 24
+     - +14.6, +30.6, +33.2
+   * - hold, wr_valid
+     - 4
+     - +15.6, +30.0, +32.6
+   * - hold, wr_data
+     - 256
+     - -58.2, +24.2, +33.9
+   * - clock to output, slot_busy
+     - 32
+     - +16.2, +38.5, +43.3
+   * - clock to output, chan_data
+     - 256
+     - +11.4, +19.1, +33.7
+
+Once routed, the partition's clock reaches its registers later, and its input hold arcs and its
+clock-to-output arcs grow by about as much. A top whose tree and hold repair work on the early
+views therefore loses up to about 30 ps of hold at the partition's inputs, more than the flow's
+10 ps of extra margin there, and setup on the paths out of the partition. From this change on, the
+top is placed on the early views (the LEF is the same), and its clock tree stage and global
+routing read the routed views; ``make signoff`` places the top beside the partition's route and
+runs the partition's sign-off beside the top's route.

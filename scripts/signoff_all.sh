@@ -3,11 +3,12 @@
 # project's own checks. Each step runs even when an earlier one fails, and
 # the failures are listed at the end.
 #
-# The two levels run as two pipelines: once the partition's globally routed
-# views exist, the partition goes on to its detailed route, GDS and sign-off
-# while the top is built on those views to its detailed route. The top's
-# final stage then reads the partition's GDS. SIGNOFF_JOBS_PART and
-# SIGNOFF_JOBS_TOP set the cores of each sign-off run.
+# The two levels run side by side: once the partition's globally routed
+# views exist, the partition goes on to its detailed route and GDS while the
+# top is placed on those views. The top's clock tree and everything after it
+# need the routed partition's views, and the partition's sign-off then runs
+# beside the top's route. The top's final stage reads the partition's GDS.
+# SIGNOFF_JOBS_PART and SIGNOFF_JOBS_TOP set the cores of each sign-off run.
 set -u
 cd "$(dirname "$0")/.."
 
@@ -33,19 +34,26 @@ step() {
 # the partition to its global route and early views, which the top needs
 step cri_part-early-views make cri_part-views-early
 
-# pipeline 1: the partition to GDS and its sign-off (its log in $out)
-(
-    step cri_part-layout make cri_part-final cri_part-views
-    step cri_part-signoff signoff run signoff/cri_part.toml -j "${SIGNOFF_JOBS_PART:-4}"
-) > "$out/cri_part.log" 2>&1 &
+# the partition to GDS and its routed views, beside the top's placement
+# (its log in $out)
+step_log() {
+    local log=$1
+    shift
+    step "$@" > "$out/$log.log" 2>&1
+}
+step_log cri_part-layout cri_part-layout make cri_part-final cri_part-views &
 part_pid=$!
-
-# pipeline 2: the top to its detailed route, then its GDS once the
-# partition's GDS is there, and its sign-off
-step cri_top-route make cri_top-droute
+step cri_top-place make cri_top-place
 wait "$part_pid"
-cat "$out/cri_part.log"
+cat "$out/cri_part-layout.log"
+
+# the partition's sign-off beside the top's route and GDS
+step_log cri_part-signoff cri_part-signoff signoff run signoff/cri_part.toml -j "${SIGNOFF_JOBS_PART:-4}" &
+part_pid=$!
+step cri_top-route make cri_top-droute
 step cri_top-layout make cri_top-final
+wait "$part_pid"
+cat "$out/cri_part-signoff.log"
 step cri_top-signoff signoff run signoff/cri_top.toml -j "${SIGNOFF_JOBS_TOP:-8}"
 
 # own checks on the final databases, then the budget table with the flat slacks

@@ -130,10 +130,10 @@ Open, in the order of the next work:
 | `make cri_part-views` | the routed partition's LEF and Liberty, one session a corner |
 | `make cri_part-ci` | the partition through global placement, its floorplan check (placed utilisation grown by the measured 10.7%) and early sign-off |
 | `make cri_part-budget` | the port budget table with the latest flat slacks, in build/budget (the committed budgets are final) |
-| `make cri_top-groute` | the top from RTL to global routing in build/cri_top, on the partition's early views |
+| `make cri_top-groute` | the top from RTL to global routing in build/cri_top: placed on the partition's early views, its clock tree and repairs on the routed partition's views (which it builds) |
 | `make cri_top-hold` | the top's setup and hold ECOs by threshold voltage on its extracted route (8_setup, 8_hold) |
 | `make cri_top-final` | the top to its routed database and GDS, timed on the routed partition's views |
-| `make signoff` | both levels to GDS, both sign-offs and the own checks, with a list of failures; the partition's route and sign-off run beside the top's build |
+| `make signoff` | both levels to GDS, both sign-offs and the own checks, with a list of failures; the partition's route runs beside the top's placement, and its sign-off beside the top's route |
 | `make handoff` | the hand-off set in build/handoff (GDS, LEF, Liberty per corner, netlists, SPEF, SDC by mode, the budget table) with its manifest, copied from the routed levels that `make signoff` built; `HANDOFF_FROM` and `HANDOFF_DIR` move the source and the set |
 | `signoff run signoff/cri_part.toml` | the partition's sign-off |
 | `make ci-function` | sign-off of lock, design, bench, mutants and coverage |
