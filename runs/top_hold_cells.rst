@@ -142,3 +142,28 @@ views therefore loses up to about 30 ps of hold at the partition's inputs, more 
 top is placed on the early views (the LEF is the same), and its clock tree stage and global
 routing read the routed views; ``make signoff`` places the top beside the partition's route and
 runs the partition's sign-off beside the top's route.
+
+Global routing on the routed views
+----------------------------------
+
+The first global routing on the routed views (7defa7a) repaired slew and setup as before (setup
++50.3 ps after its repair) and then hold (362 buffers, +10.0 ps), but the incremental route after
+the hold buffers left setup at -398.3 ps. 428 nets had guides longer than three times their pins'
+half perimeter plus 30 um: nets between pins 24 to 60 um apart on the corridor's upper edge,
+x 3 to 63 um, y 125 to 136 um, drawn up to y = 202 um over ``u_part_nw`` (``_05812_``, from a
+steer register's scan output to ``hold9169``: 1,292 ps on the HB4xp67). This is the failure of the
+two global routing trials of the record Four RTL mends and their layout, where hold buffers also
+came before the incremental route, and it is not caused by the views.
+
+A first guard routed every net again whenever that count was not zero: the full route took setup
+from -398.3 to +12.1 ps and hold to -17.1 ps, a second setup repair reached +51.0 ps, and its
+incremental route left setup at +51.0 ps but hold at -17.1 ps, on a scan hop
+(``u_steer.part_credit_limit[15]`` to ``g_bank[0].g_chan[2].data_q[55]``/SI) whose capture clock
+the full route had drawn longer (``delaybuf_78_clk``, 36.3 ps against 14 to 15 for its neighbours).
+That count also took in nets whose guides stay within their pins' box: 374 after the last route,
+such as ``net5396`` (three loads, 12 x 12 um). Its detailed route was stopped at once.
+
+The guard in the flow now counts a net as detoured when its guides reach more than 40 um beyond
+its pins' box; the route above had one such net (53 um). With ten or more, it routes every net
+again and repairs setup and then hold on the new routes before the last incremental route, up to
+twice.

@@ -23,4 +23,81 @@ proc set_global_routing_layer_adjustment {layer share} {
     grt_set_layer_adjustment $layer $share
 }
 
+# Detours after the repairs
+# The incremental route after the timing repairs redraws only the nets whose
+# cells were added or moved, around the fixed usage of all the others. Where
+# the repairs crowd the corridor, it took such nets over u_part_nw: on the
+# routed partition's views (7defa7a), nets of 24 to 60 um between their pins
+# on the corridor's upper edge got guides up to y = 202 um, over the whole
+# partition (561 um of guides for 24 um), and setup fell from +50.3 ps after
+# its repair to -398.3 ps after that route (runs/top_hold_cells.rst). A net is
+# taken as detoured when its guides reach more than 40 um beyond its pins'
+# box. A route that met setup by +51.0 ps after its repairs had one such net
+# (53 um); when the last incremental route leaves ten or more, every net is
+# routed again, and setup and hold are repaired once more on the new routes,
+# up to twice.
+proc detoured_nets {} {
+    set block [ord::get_db_block]
+    set dbu [expr {double([$block getDbUnitsPerMicron])}]
+    set reach [expr {40 * $dbu}]
+    set found {}
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} {
+            continue
+        }
+        set xs {}
+        set ys {}
+        foreach iterm [$net getITerms] {
+            lassign [$iterm getAvgXY] ok x y
+            if {$ok} {
+                lappend xs $x
+                lappend ys $y
+            }
+        }
+        foreach bterm [$net getBTerms] {
+            set box [$bterm getBBox]
+            lappend xs [$box xMin]
+            lappend ys [$box yMin]
+        }
+        if {[llength $xs] < 2} {
+            continue
+        }
+        set x0 [expr {[tcl::mathfunc::min {*}$xs] - $reach}]
+        set x1 [expr {[tcl::mathfunc::max {*}$xs] + $reach}]
+        set y0 [expr {[tcl::mathfunc::min {*}$ys] - $reach}]
+        set y1 [expr {[tcl::mathfunc::max {*}$ys] + $reach}]
+        foreach guide [$net getGuides] {
+            set box [$guide getBox]
+            if {[$box xMin] < $x0 || [$box xMax] > $x1 || [$box yMin] < $y0 || [$box yMax] > $y1} {
+                lappend found [$net getName]
+                break
+            }
+        }
+    }
+    return $found
+}
+rename global_route grt_global_route
+proc global_route {args} {
+    grt_global_route {*}$args
+    if {"-end_incremental" ni $args || ![string match *congestion_timing* $args]} {
+        return
+    }
+    set detours [detoured_nets]
+    puts "nets detoured after the repairs: [llength $detours] [lrange $detours 0 9]"
+    for {set round 1} {$round <= 2 && [llength $detours] >= 10} {incr round} {
+        grt_global_route -congestion_iterations 30 -congestion_report_file $::build/7_groute.congestion_full.rpt -verbose
+        estimate_parasitics -global_routing
+        puts [format "full route %d: %d nets detoured; setup WNS %.1f ps, hold WNS %.1f ps" $round \
+            [llength [detoured_nets]] [expr {[sta::worst_slack_cmd max] * 1e12}] \
+            [expr {[sta::worst_slack_cmd min] * 1e12}]]
+        repair_timing -setup -setup_margin $::groute_setup_margin -verbose
+        repair_timing -hold -hold_margin $::groute_hold_margin -verbose
+        grt_global_route -start_incremental
+        detailed_placement
+        grt_global_route -end_incremental -congestion_report_file $::build/7_groute.congestion_full_timing.rpt
+        set detours [detoured_nets]
+        puts "nets detoured after full route $round and its repairs: [llength $detours] [lrange $detours 0 9]"
+    }
+}
+
 source flow/lib/groute.tcl
