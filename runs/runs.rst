@@ -514,3 +514,39 @@ before the top level. A dash is a figure that the stage does not produce.
      - -
      - 1,069
      - 40,950 violations after the first pass; passes of up to 25 min
+   * - cri_top global routing, hold repair with delay cells (The top's hold repair with the kit's delay cells)
+     - 08477cb
+     - 7_groute
+     - +8.6
+     - 0
+     - +10.0
+     - 0
+     - -
+     - 3,472 hold cells (7,294 with BUFx2 alone)
+   * - cri_top global routing on the routed partition's views (The top's hold repair with the kit's delay cells)
+     - 7defa7a
+     - 7_groute
+     - -398.3
+     - -991.4
+     - +10.0
+     - 0
+     - -
+     - 428 nets drawn over u_part_nw by the incremental route after the hold buffers
+   * - cri_top global routing, full route after detours (The top's hold repair with the kit's delay cells)
+     - af82bda
+     - 7_groute
+     - +25.5
+     - 0
+     - +9.8
+     - 0
+     - -
+     - 26 detoured nets, one full route, 1 left; 3,646 hold cells
+   * - cri_top detailed route and final stages (The top's hold repair with the kit's delay cells)
+     - af82bda
+     - 9_final, SIGNOFF OPEN
+     - +8.3
+     - 0
+     - +4.6
+     - -
+     - 0
+     - 8 passes, 3,955 s; 51,587 cells; 14 slew pins over at SS; flat hold -11.0 ps

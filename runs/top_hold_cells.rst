@@ -167,3 +167,87 @@ The guard in the flow now counts a net as detoured when its guides reach more th
 its pins' box; the route above had one such net (53 um). With ten or more, it routes every net
 again and repairs setup and then hold on the new routes before the last incremental route, up to
 twice.
+
+Detailed route
+--------------
+
+The detailed route of that global route (af82bda, 12 threads) converged in eight passes, 3,955 s
+for the stage with fillers and the antenna check (0 antenna nets)::
+
+    pass         0       1       2      3    4   5   6   7
+    f9ece39      35,791  10,304  8,409  630  70  4   4   0     (this flow)
+    f9ece39      40,950  14,135  11,922 2,749 1,608 1,321 1,069 stopped (53e27b9)
+    d430420      37,029  11,769  10,268 1,124 137 29  24  24, 0 in pass 8
+
+Its passes took 12 to 17 minutes while the violations were many, and the stage peaked at 23.9 GB.
+
+Final stages and sign-off
+-------------------------
+
+``make cri_top-final`` then ran on the routed partition's views: the setup stage took setup from
++2.4 to +8.3 ps and 20 slew pins to 14 (5 driver swaps, 1 swap for setup), the hold stage took hold
+from -8.9 to +4.6 ps in the flow's terms (143 swaps, the last a leaf clock buffer to SLVT), and the
+final database has 51,587 placed cells, 7,842 of them SLVT. The stages from extraction to GDS took
+374 s.
+
+``signoff run signoff/cri_top.toml -j 12 --record`` on that layout (the partition's sign-off of
+f9ece39, SIGNOFF PASS, is the level below) reads SIGNOFF OPEN, 28 passed, open: electrical; its
+figures are recorded in runs/signoff.csv (a first run without ``--record`` failed only electrical
+and the record of figures that the mended RTL moved: 45,617 synthesised cells against 43,633). It
+found:
+
+=================================  ==========================================================
+setup, worst corner                +8.33 ps at SS (``u_sector_gen.state_select_q[0][1]`` to
+                                   itself)
+hold, worst corner                 +4.62 ps at FF (a scan hop into a walker's ``length_q[2]``)
+slew                               14 pins over 0.32 ns at SS, worst 0.3986 ns; 7 at TT; 0 at FF
+clock slew, port skew              49.4 ps at TT; clk 56.6 ps at SS, pclk 46.0 ps
+IR drop (static)                   VDD 1.03%, VSS 1.20%
+power (workload, TT)               116.5 mW
+DRC, LVS, equivalence, bench       pass
+=================================  ==========================================================
+
+The 14 slew pins lie on three nets: ``_05431_``, the one net that global routing left detoured
+(3 pins, up to 0.399 ns), and the nets of two placement buffers whose farthest loads stand 91 and
+90 um away (``place4858``, 8 loads; ``place4429``, 5 loads). They are the rows
+``cri_top:electrical:slew/*/SS`` and ``cri_top:electrical:slew/*/TT`` in signoff/pending. The hold
+row of d430420's layout is gone: hold at the partition inputs now meets on this layout.
+
+Own checks on the final databases
+---------------------------------
+
+=========================  ======  ===========================================================
+check-slvt-top             pass    7,842 of 51,581 cells SLVT, 15.2%
+cri_top-check-floorplan    pass    widest channel 9.936 um; chains 2,086, 2,086, 2,087, 618
+test-check-floorplan-top   pass
+scan-flush-top             pass    TRACE PASS, SHIFT PASS, 74 s
+test-scan-flush-top        pass    after its mend (below); it failed first
+flat-timing                pass    the four sessions ran, 497 s
+check-flat                 fail    hold at FF, below
+=========================  ======  ===========================================================
+
+``test-scan-flush-top`` failed first, not because the flush missed a fault: it expected chain 18,
+made one flop short, to read "2075 flops traced, 2076 stitched" and a best fit of 2075 edges at
+parity 1, the figures of the RTL before the mends. The flush reported every damaged chain, with
+chain 18 at 2,086 of 2,087 and a best fit of 2,086 edges at parity 0. The test now reads the
+count from the trace, and requires one flop fewer than stitched and a shift fit of that many edges
+at that count's parity (each scan flop gives QN); it passes.
+
+Flat timing (both levels' routed netlists and SPEF) meets setup everywhere and every partition
+inside, but misses hold at FF:
+
+- functional mode: -11.0 ps from ``desc_valid`` to ``u_intake.used_q[12]``. The port budgets count
+  from the register nearest the mean clock arrival, which flat timing takes over both levels'
+  registers: 304.9 ps at FF, against 334.6 ps over the top's alone, so the input's data arrive
+  29.7 ps earlier flat (8.5 ps on d430420's layout);
+- -10.8 and -10.3 ps from ``u_part_sw``'s and ``u_part_nw``'s ``credit_error`` outputs into
+  ``u_steer.credit_error``, and -0.5 ps from ``u_part_se``'s ``iss_slot[4]``;
+- shift mode: -43.4 ps at FF (-60.1 ps at SS) from ``scan_en``, timed from ``pclk``, to clock gates'
+  SE pins on ``clk``, a hold that the flow leaves to the tester.
+
+The top's own sign-off meets hold on the same paths, since it times the partition through its
+views and the ports from the top's own mean. These are the row ``flat`` in signoff/pending.
+
+The comment at the head of ``flow/cri_top/hold_cells.tcl`` gives "up to 3,400 pins a bin" for the
+west end; the most in a bin there was 3,671 (x 0 to 10, y 90 to 100 um). It is left as it is for
+now, since that file is an input of the clock tree stage and a change would rebuild the top.

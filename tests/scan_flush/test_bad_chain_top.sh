@@ -45,14 +45,24 @@ expect "TRACE FAULT chain 6: ends on scan_out[1]"
 expect "TRACE FAULT chain 8: 0 scan stops after flop 509 (u_part_sw/scan_out[0])"
 expect "TRACE FAULT chain 16: ends on scan_out[17]"
 expect "TRACE FAULT chain 17: ends on scan_out[16]"
-expect "TRACE FAULT chain 18: 2075 flops traced, 2076 stitched"
 expect "TRACE FAULT chain 19: flops 617 on pclk, 1 on clk, not all on one clock port"
 expect "SHIFT FAULT chain 1: best fit"
 expect "SHIFT FAULT chain 6: best fit"
 expect "SHIFT FAULT chain 8: best fit"
 expect "SHIFT FAULT chain 16: best fit"
 expect "SHIFT FAULT chain 17: best fit"
-expect "SHIFT FAULT chain 18: best fit 2075 edges, parity 1, with 0 bits wrong"
+# Chain 18 is one flop short: the trace finds one flop fewer than the chain
+# has stitched, and the shift fits exactly that many edges, with the parity of
+# that many inverting flops (each scan flop gives QN). The chain's length
+# follows the RTL, so it is read from the trace.
+short=$(printf '%s\n' "$output" | sed -n 's/^TRACE FAULT chain 18: \([0-9]*\) flops traced, \([0-9]*\) stitched$/\1 \2/p')
+set -- $short
+if [ $# -ne 2 ] || [ $(($1 + 1)) -ne $2 ]; then
+    echo "not reported: chain 18 one flop short (trace: '$short')"
+    failed=1
+else
+    expect "SHIFT FAULT chain 18: best fit $1 edges, parity $(($1 % 2)), with 0 bits wrong"
+fi
 expect "SHIFT FAULT chain 19: best fit"
 expect "SHIFT chain 0: "
 expect "SHIFT chain 15: "

@@ -13,23 +13,24 @@ doc/interface.rst.
 The RTL is that of f9ece39: the RTL frozen at d3a516c with four mends to the configuration copy,
 the retire pick and the partition slices of ``cri_top`` (runs/rtl_mends.rst). Only the spine and
 ``cri_top`` changed. On f9ece39 the partition rebuilt to the same layout as before and reads SIGNOFF
-PASS (29 passed, 2026-12-25), but the top has no routed layout yet: its detailed route was stopped
-at 1,069 violations after seven passes, so the top's sign-off and the flat run have not been made
-on the mended RTL. The top's figures below are those of the RTL before the mends.
+PASS (29 passed, 2026-12-25). The top of f9ece39 is laid out with the flow of af82bda (the top's hold
+repair with the kit's delay cells, its clock tree and global routing on the routed partition's
+views, and a full global route when the incremental one detours nets; runs/top_hold_cells.rst):
+routed clean in eight passes, it reads SIGNOFF OPEN (28 passed, levels included, with --record):
+setup +8.33 ps at SS and hold +4.62 ps at FF in both modes, but 14 pins over the slew limit at SS
+and 7 at TT on three nets, listed in signoff/pending. ``make check-flat`` fails its flat run on hold
+at FF: -11.0 ps at the top's input ports, -10.8 ps from two partitions' ``credit_error`` outputs,
+and -43.4 ps from ``scan_en`` to clock gates in shift mode. Release 1.0 is not made: it needs a
+layout where both levels pass and the flat check passes. The top's picture is of this layout; the
+partition's is of 1cd39f4's, which is the same partition layout as f9ece39's.
 
-On that RTL, both levels last read SIGNOFF PASS together on the layout that ``make signoff`` built
-from a clean checkout of 1cd39f4 (runs/clean_signoff.rst; cri_part 27 passed, cri_top 28, levels
-included), but flat timing of that layout missed hold at ``u_part_se``'s inputs (-9.1 ps
-configuration, -0.2 ps credits). The current flow (d430420) writes the partition's views with the
-clock pin's slew and repairs the top's hold at the partition clock pins with 10 ps more margin.
-``make signoff`` from a clean checkout of d430420 (16:35 to 20:39 UTC on 2026-12-24, 14,628 s,
-runs/release_attempt.rst) closed the partition inputs in flat timing (credits +10.1 ps,
-configuration +2.9 ps) and signed off the same partition layout again (SIGNOFF PASS, 28 passed),
-but the top on it reads SIGNOFF OPEN (26 passed, levels included, with --record): hold -3.0 ps at FF
-on two endpoints into ``u_part_se/credit_limit[4]`` and 32 pins over the slew limit on four long
-nets, both listed in signoff/pending. ``make check-flat`` fails that layout's flat run on -2.6 ps of
-hold at the top's own input ports. Release 1.0 is not made: it needs a layout of the current RTL
-where both levels pass and the flat check passes. The pictures show the layout of 1cd39f4.
+Before the mends, both levels last read SIGNOFF PASS together on the layout that ``make signoff``
+built from a clean checkout of 1cd39f4 (runs/clean_signoff.rst; cri_part 27 passed, cri_top 28,
+levels included), but flat timing of that layout missed hold at ``u_part_se``'s inputs (-9.1 ps).
+``make signoff`` from a clean checkout of d430420 (runs/release_attempt.rst) left the top OPEN on
+hold -3.0 ps at the partition inputs and 32 slew pins; the top's hold at the partition inputs was
+lost between global routing on the partition's early views and timing on its routed views, which
+the flow of 7defa7a mends.
 
 ![cri_part routed: cells by channel slice and unit, the four queue macros and the pins](runs/cri_part_route.png)
 
@@ -49,9 +50,12 @@ where both levels pass and the flat check passes. The pictures show the layout o
 | core clock, partition | 1.25 ns at SS with OCV | routed: setup +97.5 ps at SS, hold +2.7 ps at FF; SIGNOFF PASS | partition sign-off (--record), runs/clean_signoff.rst, make signoff at 1cd39f4 |
 | core clock, top | as above | routed: setup +22.9 ps at SS, hold +8.0 ps at FF; SIGNOFF PASS | top sign-off (--record), runs/clean_signoff.rst, make signoff at 1cd39f4 |
 | slew, clock slew, port skew, top | 0.32 ns; 60 ps at TT; 62.5 ps | worst 0.3187 ns at SS, 0 pins over; 42.5 ps; 33.7 ps at SS | top sign-off, runs/clean_signoff.rst, 1cd39f4 |
-| core clock, top, current flow | as above | routed: setup +7.0 ps at SS, hold -3.0 ps at FF on 2 endpoints; not signed off | top sign-off, runs/release_attempt.rst, make signoff at d430420 |
-| slew, clock slew, port skew, top, current flow | as above | 32 pins over at SS, worst 0.4523 ns; 47.1 ps; 42.1 ps at SS | top sign-off, runs/release_attempt.rst, d430420 |
-| flat timing, both levels' SPEF | setup and hold met at SS and FF, both modes | 1cd39f4: setup +22.9 ps, hold -9.1 ps; d430420: setup +4.3 ps, hold -2.6 ps (the top's input ports; every partition port group met) | make flat-timing in make signoff; make check-flat by hand on d430420's run |
+| core clock, top, flow of d430420 | as above | routed: setup +7.0 ps at SS, hold -3.0 ps at FF on 2 endpoints; not signed off | top sign-off, runs/release_attempt.rst, make signoff at d430420 |
+| slew, clock slew, port skew, top, flow of d430420 | as above | 32 pins over at SS, worst 0.4523 ns; 47.1 ps; 42.1 ps at SS | top sign-off, runs/release_attempt.rst, d430420 |
+| core clock, top, RTL of f9ece39 | 1.25 ns at SS with OCV | routed: setup +8.33 ps at SS, hold +4.62 ps at FF, both modes; SIGNOFF OPEN on slew | top sign-off (--record), runs/top_hold_cells.rst, f9ece39 built by af82bda |
+| slew, clock slew, port skew, top, RTL of f9ece39 | 0.32 ns; 60 ps at TT; 62.5 ps | 14 pins over at SS (worst 0.3986 ns), 7 at TT; 49.4 ps; 56.6 ps at SS | top sign-off, runs/top_hold_cells.rst, f9ece39 built by af82bda |
+| static IR drop and power, top, RTL of f9ece39 | 2.0% | VDD 1.03%, VSS 1.20%; 116.5 mW on the workload at TT | top sign-off, runs/top_hold_cells.rst, f9ece39 built by af82bda |
+| flat timing, both levels' SPEF | setup and hold met at SS and FF, both modes | 1cd39f4: setup +22.9 ps, hold -9.1 ps; d430420: setup +4.3 ps, hold -2.6 ps (the top's input ports; every partition port group met); f9ece39 by af82bda: setup +8.3 ps, hold -11.0 ps functional and -43.4 ps shift at FF | make flat-timing and make check-flat, runs/top_hold_cells.rst |
 | partition utilisation with macros | 52% | 52.3% routed, die 6,882 um2 (goal at most 7,200) | make check-floorplan-part-final in make signoff, 1cd39f4 |
 | SLVT share of cells | at most 32% | partition 16.4% routed (2,689 of 16,405), top 15.4% (8,107 of 52,600) | make check-slvt-part and check-slvt-top in make signoff, 1cd39f4 |
 | partition cells | about 20,000 | 16,405 placed (13,114 synthesised) | partition sign-off, make signoff at 1cd39f4 |
@@ -90,25 +94,19 @@ HOME, run on this machine on 2026-12-25.
 
 Open, in the order of the next work:
 
-- The top on f9ece39: global routing with the flow's settings reached setup +41.4 ps and hold
-  -9.3 ps in the flow's terms with no detoured net, but detailed routing went from 40,950
-  violations to 1,069 in seven passes of up to 25 minutes and was stopped (runs/rtl_mends.rst).
-  Its violations are not located yet. Then the top's sign-off, flat timing and the own checks on
-  the top's layout, which were not run on the mended RTL.
-
-- The top's hold at its own input ports in flat timing: -2.6 ps at FF (``desc_valid`` and
-  ``desc_data`` into the intake, one scan input), the port budgets' reference 8.5 ps earlier flat
-  than at the top alone. The flow's hold repair needs the same 10 ps at the top's input ports as at
-  the partition clock pins, put at the short endpoints' pins: a trial that put it on the ports
-  themselves cost global routing 30 ps of setup on ``desc_valid``'s shared net
-  (runs/release_attempt.rst; row ``flat`` in signoff/pending).
-- The top's hold on d430420's layout: -3.0 ps at FF on two endpoints into
-  ``u_part_se/credit_limit[4]``; global routing left the path with 19.9 ps on the SDC's terms and
-  the route took 30 ps of it, for a cause not yet found; the hold ECO by threshold voltage has
-  nothing left to slow there (row ``cri_top:slack:hold/func/FF``).
-- The top's slew on d430420's layout: 32 pins over 0.32 ns at SS on four nets whose drivers stand
-  40 to 112 um from their loads (row ``cri_top:electrical:slew/*/SS``). Both top misses need a top ECO that
-  routes, or buffering of long nets before the route.
+- The top's slew on f9ece39's layout: 14 pins over 0.32 ns at SS and 7 at TT, on the one net that
+  global routing left detoured (``_05431_``) and on two placement buffers' nets whose loads stand
+  up to 91 um away (rows ``cri_top:electrical:slew/*/SS`` and ``slew/*/TT``). They need buffering
+  before the route, or a top ECO that routes.
+- Flat hold on f9ece39's layout (row ``flat``): at the top's input ports (-11.0 ps; the port
+  budgets' reference is 29.7 ps earlier flat than at the top alone at FF, so the flow's hold
+  repair needs that margin at the input ports' endpoints), from two partitions' ``credit_error``
+  outputs into the steer (-10.8 ps) and one issue event (-0.5 ps), and from ``scan_en`` to clock
+  gates in shift mode (-43.4 ps), which the flow leaves to the tester.
+- ``make signoff`` has not been run from a clean checkout with the flow of af82bda; the figures
+  above come from the stages rebuilt in place (runs/top_hold_cells.rst).
+- The guard against detoured nets counts on a fixed reach (40 um) and count (ten nets), chosen
+  from one route; it left one detoured net, which carries three of the slew pins.
 - The ECO round's second route is not incremental: on the partition it met 14,682 violations in
   its first pass and took 17 passes, the same in both clean runs; the top has no ECO route for
   that reason, and mends setup, slew and hold by threshold voltage alone.
