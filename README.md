@@ -89,7 +89,7 @@ project's own checks, each seen to fail on a bad input (the four-state reset che
 through every chain, the SLVT share, both floorplan checks, the targets check, the abstract
 comparison, the flat check). CI (.ci/run) runs the bench, coverage and mutants through sign-off, the partition
 through global placement with its early sign-off and floorplan check, the top's early sign-off and
-the own checks. It passed (14 steps) in about 24 minutes on a clean clone of 752bf5d with an empty
+the own checks. It passed (14 steps) in about 21 minutes on a clean clone of ffae5cc with an empty
 HOME, run on this machine on 2026-12-25.
 
 Open, in the order of the next work:
