@@ -464,7 +464,11 @@ crossbar must accept requests again by the time ``link_rst_n`` rises.
      - unaffected. The core's loaded masks and limits return to reset values until the copy after
        the reset reloads them. That copy carries the masks of the last commit, not masks staged
        since. ``CFG_STATUS[0]`` reads 1 in every transfer performed from the ninth ``pclk`` edge
-       after ``clk`` edge n + 3 until that copy has loaded
+       after ``clk`` edge n + 3 until that copy has loaded. ``CFG_STATUS[1]`` is not raised by the
+       reset: with no commit or APB reset outstanding it reads 0 throughout. If one is still
+       outstanding as the reset begins (bit 1 then already reads 1), bit 1 stays 1 until the core
+       has left its reset and its acknowledge has crossed back to ``pclk``, or, if that copy
+       starts only after the reset, until it has loaded
      - unaffected, but ``CREDIT_ERR`` clears
      - registers to reset values from ``pclk`` edge n + 2, except ``CREDIT_ERR``, which belongs to
        the link and is kept. A transfer performed at edge n + 1 or earlier completes as usual (a
@@ -540,7 +544,8 @@ Where requests meet
        reopens
    * - a core reset during a mask commit's drain
      - the reset empties the slots and leaves the commit's copy unloaded. The copy that follows the
-       reset carries the committed masks, so the intake opens with them
+       reset carries the committed masks, so the intake opens with them. ``CFG_STATUS[1]`` falls
+       before that copy, once the core has left its reset, and ``CFG_STATUS[0]`` shows the copy
    * - a core reset and a link reset overlapping
      - each clears its own state as it would alone, and no request is picked while either is low
    * - order of requests

@@ -164,7 +164,10 @@ core has left reset. A request that is up as the core leaves reset is therefore 
 power-up this is what keeps a copy from the ``pclk`` side's power-up state out: a request launched
 before the APB reset takes effect, or a request flip-flop that powers up high, is up while the core
 is still in reset, because the core's reset lasts at least 8 ``clk`` cycles from the same
-assertion. ``CFG_STATUS[0]`` reads 1 while the core has loaded no copy.
+assertion. ``CFG_STATUS[0]`` reads 1 while the core has loaded no copy. ``CFG_STATUS[1]``
+counts the acknowledge only within the handshake of a copy that carries masks: the ``pclk`` side
+clears that copy's mask flag once the request and the acknowledge are both low, so the acknowledge
+that a later core reset raises does not read as a commit pending.
 
 After a core reset, the acknowledge falls once the core sees the request low, at most 9 cycles
 after edge r + 4 when the reset was as short as allowed. The ``pclk`` side then needs up to 9 edges

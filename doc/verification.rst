@@ -3,10 +3,11 @@ Verification
 ============
 
 The top-level testbench (``tb/cri_tb.sv``) drives only the ports of ``cri_top``. ``make sim``
-runs it sixteen times in Verilator, once for each test, and ``make sim-nslots16`` runs the same
-sixteen tests on a build with 16 slots (section Slot count). The sign-off command takes at most
-twelve runs, so its bench runs two groups of tests in one run each,
-``+test=back_to_back,retire_rotation`` and ``+test=apb_reset,apb_reset_drain,apb_reset_limit0``.
+runs it seventeen times in Verilator, once for each test, and ``make sim-nslots16`` runs the same
+seventeen tests on a build with 16 slots (section Slot count). The sign-off command takes at most
+twelve runs, so its bench at the top level runs two groups of tests in one run each,
+``+test=back_to_back,retire_rotation`` and
+``+test=apb_reset,apb_reset_drain,apb_reset_limit0,status_core_reset``.
 ``+test`` takes a list separated by commas, and the bench asserts all three resets together before
 each test after the first, with every count and check started afresh.
 
@@ -80,14 +81,15 @@ and releases them.
    * - registers
      - reset values, read-back, unimplemented bits, ``paddr[1:0]``, error responses, ``CFG_STATUS``
        after a commit, limits and commits in traffic, a limit of 0, ``CREDIT_ERR`` for a credit on
-       an idle channel
+       an idle channel, ``CFG_STATUS[1]`` at 0 in every read through a core reset alone
      - ``test=apb_regs``, the reset tests
 
 Not checked at the ports: that ``desc_ready`` is high in every cycle that the rules leave open (the
 bench fails only on a hang or on short handshake runs in ``test=back_to_back``), the latency bound of
 ``CREDIT_ERR`` and of ``CFG_STATUS`` after a core reset (the bench reads ``CREDIT_ERR`` 20 cycles
-after the credit and polls ``CFG_STATUS``), a core reset during a mask commit's drain, and a credit
-and a new limit in one cycle.
+after the credit and polls ``CFG_STATUS``), a core reset during a mask commit's drain,
+``CFG_STATUS[1]`` when a core reset begins while a commit is still outstanding, and a credit and a
+new limit in one cycle.
 
 
 Resets
@@ -156,6 +158,15 @@ ports).
        must stay low until 8 cycles after the ``presetn`` release, every request must be hashed with
        the reset masks, and every channel must then stop at exactly 8 with its credits withheld
      - the descriptors offered from the assertion, taken once the intake opens
+   * - ``rst_n`` alone after a copy with masks
+     - ``test=status_core_reset``: 32 rounds. Even rounds commit random masks, odd rounds hold
+       ``presetn`` low for eight ``pclk`` cycles, and each waits until ``CFG_STATUS`` reads 0. Half
+       the rounds then offer four descriptors. ``rst_n`` is then low for 8 cycles, starting at each
+       of the 16 ``clk`` edges of a ``clk`` and ``pclk`` period in turn, and ``CFG_STATUS`` is read
+       in every transfer from just before the assertion until 12 reads after ``desc_ready`` has
+       risen and one has returned 0. Every read must return 0 in bit 1 and in the unimplemented
+       bits, and bit 0 must read 1 at least once
+     - the reads, which span the release
 
 The partition's own ``rst_n`` and ``link_rst_n`` come from the spine's bank registers, and the top's
 reset tests drive them. The partition has no bench of its own.
@@ -189,15 +200,19 @@ reset tests drive them. The partition has no bench of its own.
      - pass
      - 384 accepted, 192 retired, 192 dropped in the resets, 34,540 requests. ``desc_ready`` high 25
        to 26 cycles after the ``presetn`` release
+   * - ``test=status_core_reset``
+     - pass
+     - 64 accepted, 14 retired, 50 dropped, 664 requests. ``CFG_STATUS[0]`` read 1 in 7 to 8
+       transfers per core reset
 
 The bench is built unoptimised (section Runs), so the longest run, ``test=power_up``, takes about
 7.5 s. It runs in ``make sim`` and ``make sim-nslots16`` but not in the sign-off command's list,
-whose twelve runs must stay under 40 s together.
+whose twelve runs must stay under 40 s together. ``test=status_core_reset`` takes about 2 s and
+runs in all three.
 
-Both APB reset tests and ``test=retire_rotation`` failed on the RTL before the mends of f9ece39,
-and ``test=power_up`` on the configuration copy of f9ece39, with the errors given in runs/rtl_mends.rst
-and runs/power_up_copy.rst. The bound on ``desc_ready`` after a core reset was seen to fail on a copy
-of the bench with the bound lowered to 20 (28 cycles measured).
+The run records give, for each reset test, the RTL on which it was seen to fail (runs/rtl_mends.rst,
+runs/power_up_copy.rst, runs/status_core_reset.rst). The bound on ``desc_ready`` after a core reset
+was seen to fail on a copy of the bench with the bound lowered to 20 (28 cycles measured).
 
 The six checks added to the reset runs (both credit checks around the core
 reset, the credits around the link release, ``CREDIT_ERR`` before and after the APB reset and
@@ -291,7 +306,7 @@ Slot count
 
 The specification accepts 16 to 32 descriptor slots at the same rate. ``make sim-nslots16`` copies
 the package into ``build/sim16`` with ``NSLOTS`` = 16, builds the bench against that copy and runs
-all sixteen tests, and it fails on any failure. The copy is generated and never committed. The bench
+all seventeen tests, and it fails on any failure. The copy is generated and never committed. The bench
 takes its slot count from the package, and the tests that fill every slot size their batches from
 it. CI and ``make signoff`` run it after ``make sim``.
 
@@ -331,7 +346,7 @@ Runs
 
 Verilator inlines the bench's tasks into one long process, and the C++ compiler took most of an
 hour to optimise it. ``make sim`` therefore builds the bench unoptimised, in about a minute, and
-the sixteen runs then take about 40 s in all. The sign-off command builds its own copy.
+the seventeen runs then take about 45 s in all. The sign-off command builds its own copy.
 
 With the RTL of f9ece39 and this bench, the sign-off command's bench and mutant checks gave these
 results at the top level.

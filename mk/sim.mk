@@ -7,7 +7,8 @@ SIM_RTL_BODY := $(filter-out rtl/cri_pkg.sv,$(sort $(wildcard rtl/*.sv))) $(sort
 SIM_RTL := rtl/cri_pkg.sv $(SIM_RTL_BODY)
 SIM_TB := tb/cri_tb_pkg.sv tb/cri_tb.sv
 SIM_RUNS := workload channel_rate credit_latency lane_fill back_to_back retire_rotation starved_retire \
-            random_1 random_2 core_reset link_reset apb_reset apb_reset_drain apb_reset_limit0 apb_regs power_up
+            random_1 random_2 core_reset link_reset apb_reset apb_reset_drain apb_reset_limit0 apb_regs power_up \
+            status_core_reset
 
 # The same bench at 16 slots, the fewest the specification allows
 SIM16_DIR := build/sim16

@@ -103,6 +103,13 @@ module cri_cfg_sync
       end else if (acknowledge_sync) begin
         request_q <= 1'b0;
       end
+
+      // The mask flag lasts one handshake: once the request and the
+      // acknowledge are both low the copy is over, so an acknowledge that a
+      // later core reset raises is not read as a mask copy in flight.
+      if (!launch && !request_q && !acknowledge_sync) begin
+        request_mask_q <= 1'b0;
+      end
       if (request_q || acknowledge_sync) begin
         quiet_q <= '0;
       end else if (!quiet) begin

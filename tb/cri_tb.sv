@@ -2780,6 +2780,121 @@ module cri_tb;
              ROUNDS, offset_low, offset_high, CORE_LENGTH, apb_shortest, apb_longest, open_soonest, open_latest);
   endtask
 
+  // CFG_STATUS[1] shows a commit, or an APB reset's masks, that the core has not loaded. The copy
+  // that follows a core reset alone carries the masks already committed, so once a commit or an
+  // APB reset's copy has loaded and CFG_STATUS has read 0, bit 1 reads 0 in every transfer through
+  // a core reset of the shortest length, until after the intake has reopened, while bit 0 shows
+  // the copy. Even rounds commit masks, odd rounds hold presetn low for eight pclk cycles; the core
+  // reset starts at each of the 16 clk phases within the 20 ns over which the two clocks repeat.
+  task automatic test_status_core_reset();
+    localparam int ROUNDS = 32;
+    localparam int CORE_LENGTH = 8;
+    localparam int OPEN_WITHIN = 400;
+    localparam int READS_AFTER_OPEN = 12;
+    logic [31:0] data;
+    logic [31:0] status;
+    int phase;
+    int assert_cycle;
+    int opened;
+    int reads;
+    int busy_reads;
+    int reads_after;
+    int busy_fewest;
+    int busy_most;
+    bit done;
+    watchdog_cycles = 60000;
+    credit_delay_low = 4;
+    credit_delay_high = 16;
+    busy_fewest = 1000;
+    busy_most = 0;
+    for (int round = 0; round < ROUNDS; round++) begin
+      phase = (round * 5) % 16;
+      wait_idle(4000);
+      restart_epochs(epoch_masks[candidate_high]);
+      if (round % 2 == 0) begin
+        write_masks(random_masks());
+        commit_masks();
+      end else begin
+        apb_reset_pulse(8, 1'b0, CFG_STATUS, 32'h0, data);
+        if (data != 32'h3) begin
+          fail($sformatf("status round %0d: CFG_STATUS read %h in the first cycle after the APB reset, expected 3",
+                         round, data));
+        end
+      end
+      wait_config();
+
+      // none in flight, or a few descriptors
+      if (round % 4 >= 2) begin
+        for (int i = 0; i < 4; i++) begin
+          send_random(30);
+        end
+      end
+      wait_cycles(random_range(4, 24));
+      while (cycle % 16 != phase) begin
+        @(tick);
+      end
+
+      // reads back to back from before the reset until after the intake has reopened
+      done = 1'b0;
+      reads = 0;
+      busy_reads = 0;
+      opened = -1;
+      fork
+        begin
+          reads_after = 0;
+          while (!done) begin
+            apb_read(CFG_STATUS, status);
+            reads++;
+            if (status[31:2] != '0) begin
+              fail($sformatf("status round %0d: CFG_STATUS unimplemented bits read %h", round, status));
+            end
+            if (status[1]) begin
+              fail($sformatf("status round %0d: CFG_STATUS read %h in read %0d, cycle %0d after the rst_n assertion, with no commit outstanding",
+                             round, status, reads, cycle - assert_cycle));
+            end
+            if (status[0]) begin
+              busy_reads++;
+            end
+            if (opened >= 0) begin
+              reads_after++;
+              done = reads_after >= READS_AFTER_OPEN && status == 32'h0;
+            end
+            if (reads > 400) begin
+              fail($sformatf("status round %0d: CFG_STATUS still %h after %0d reads", round, status, reads));
+              done = 1'b1;
+            end
+          end
+        end
+        begin
+          wait_cycles(2);
+          assert_cycle = cycle;
+          set_core_reset(1'b1);
+          wait_cycles(CORE_LENGTH);
+          set_core_reset(1'b0);
+          while (opened < 0) begin
+            @(tick);
+            if (desc_ready && cycle >= core_release_cycle + CORE_QUIET_FROM) begin
+              opened = cycle;
+            end else if (cycle - assert_cycle > OPEN_WITHIN) begin
+              fail($sformatf("status round %0d: desc_ready still low %0d cycles after the rst_n assertion", round,
+                             OPEN_WITHIN));
+              opened = cycle;
+            end
+          end
+        end
+      join
+      if (busy_reads == 0) begin
+        fail($sformatf("status round %0d: CFG_STATUS[0] never read 1 through the core reset's copy", round));
+      end
+      busy_fewest = busy_reads < busy_fewest ? busy_reads : busy_fewest;
+      busy_most = busy_reads > busy_most ? busy_reads : busy_most;
+    end
+    wait_idle(4000);
+    end_checks();
+    $display("status_core_reset: %0d core resets of %0d cycles after commits and APB resets, CFG_STATUS[1] read 0 throughout, CFG_STATUS[0] read 1 in %0d to %0d transfers each",
+             ROUNDS, CORE_LENGTH, busy_fewest, busy_most);
+  endtask
+
   task automatic test_apb_regs();
     logic [31:0] data;
     logic [31:0] value;
@@ -2942,6 +3057,7 @@ module cri_tb;
       "apb_reset_limit0": test_apb_reset_limit0();
       "apb_regs": test_apb_regs();
       "power_up": test_power_up();
+      "status_core_reset": test_status_core_reset();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask

@@ -49,7 +49,7 @@
       "+test=random +seed=2",
       "+test=core_reset",
       "+test=link_reset",
-      "+test=apb_reset,apb_reset_drain,apb_reset_limit0",
+      "+test=apb_reset,apb_reset_drain,apb_reset_limit0,status_core_reset",
       "+test=apb_regs"
     ]
   },
