@@ -33,10 +33,9 @@ TOP_INPUTS_6_cts := $(TOP)/5_place.hash $(TOP_COMMON) $(TOP_SDC) flow/lib/cts.tc
 	flow/cri_top/hold_cells.tcl $(TOP_ROUTED_VIEWS)
 TOP_INPUTS_7_groute := $(TOP)/6_cts.hash $(TOP_COMMON) $(TOP_SDC) flow/lib/groute.tcl flow/cri_top/groute.tcl \
 	flow/cri_top/hold.tcl flow/cri_top/hold_cells.tcl $(TOP_ROUTED_VIEWS)
-# Routing does not time. The top's ECO round (flow/lib/droute.tcl with
-# ECO_STAGE) would be timed on the routed partition's views; it is not part of
-# the flow yet.
-TOP_INPUTS_8_droute := $(TOP)/7_groute.hash $(TOP_COMMON) flow/lib/droute.tcl flow/lib/route.tcl
+# Routing does not time. The top routes without an ECO round
+# (flow/cri_top/droute.tcl).
+TOP_INPUTS_8_droute := $(TOP)/7_groute.hash $(TOP_COMMON) flow/cri_top/droute.tcl flow/lib/route.tcl
 # Setup, then hold, mended by threshold voltage on the extracted route, timed
 # on the routed partition's views (flow/lib/vt_setup.tcl, flow/lib/vt_swap.tcl).
 TOP_INPUTS_8_setup := $(TOP)/8_droute.hash $(TOP_COMMON) $(TOP_SDC) flow/lib/extract.tcl flow/lib/vt_setup.tcl \
@@ -92,7 +91,7 @@ $(TOP)/7_groute.odb: $(TOP)/7_groute.hash $(TOP)/6_cts.odb $(PART)/views/cri_par
 	$(call top_stage,7_groute,BLOCK_VIEWS=$(PART)/views $(OPENROAD) flow/cri_top/groute.tcl)
 
 $(TOP)/8_droute.odb: $(TOP)/8_droute.hash $(TOP)/7_groute.odb
-	$(call top_stage,8_droute,$(OPENROAD) flow/lib/droute.tcl)
+	$(call top_stage,8_droute,$(OPENROAD) flow/cri_top/droute.tcl)
 
 $(TOP)/8_setup.odb: $(TOP)/8_setup.hash $(TOP)/8_droute.odb $(PART)/views/cri_part.lef
 	$(call top_stage,8_extract,STAGE=8_droute $(OPENROAD) flow/lib/extract.tcl)
