@@ -139,8 +139,12 @@ repair_clock_nets -max_wire_length 60
 # load_slot_q[4]) three times its estimate. A split leaf keeps its buffer for
 # the registers nearer to it; a second buffer of the same kind, driven from
 # the same net, takes the others from their centroid, so both stand at the
-# same level of the tree.
-set clock_split_slew 50
+# same level of the tree. The routed top of af9a171 (flow of 879b5dc) read
+# 63.1 ps of clock slew at TT, over the 60 ps limit, on a walker leaf of 30
+# registers within 19 x 13 um whose estimate at SS was 49.9 ps, just under
+# the 50 ps then used; a dense leaf of 30 reads up to 1.47 times its estimate
+# routed, so leaves split from 45 ps.
+set clock_split_slew 45
 set clock_split_distance 25
 proc leaf_split_candidates {block limit distance} {
     set dbu [$block getDbUnitsPerMicron]
@@ -269,6 +273,168 @@ for {set round 0} {$round < 3} {incr round} {
 }
 puts "clock leaves split: $splits"
 estimate_parasitics -placement
+
+# late branches of the register trees
+# The tree builder balances its leaves before repair_clock_nets buffers the
+# long wires, so a leaf far from its tree's centre comes late by the delay of
+# those buffers. The register tree's centre lies east of x = 90 um, and the
+# leaves at the west edge, where the intake's and the retire unit's port
+# registers sit, came 56 to 100 ps over the clk registers' mean at SS on the
+# estimate (clkbuf_leaf_3_clk_regs with u_intake.input_valid_q behind three
+# wire buffers from a level-2 buffer 132 um east), and the routed top read
+# 80.4 ps of port skew at SS against 62.5 (RTL of af9a171, flow of 879b5dc).
+# For each leaf whose registers' mean latency at SS exceeds the mean of every
+# clk register by more than clock_late_limit, the topmost of the wire buffers
+# above it is hung again on the tree net one, two or three levels further up,
+# whichever brings the mean of every register below it nearest the overall
+# mean; its own net stays if none is nearer.
+set clock_late_limit 25e-12
+proc clock_input_net {inst} {
+    set iterm [$inst findITerm A]
+    if {$iterm eq "NULL"} {
+        return ""
+    }
+    set net [$iterm getNet]
+    return [expr {$net eq "NULL" ? "" : $net}]
+}
+proc clock_net_driver {net} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        return ""
+    }
+    return [$driver getInst]
+}
+proc wire_buffer {inst} {
+    return [expr {$inst ne "" && [regexp {^(wire|max_length)[0-9]+$} [$inst getName]]}]
+}
+# register clock pins below a buffer, through buffers
+proc clock_pins_below {inst} {
+    set pins {}
+    set net [[$inst findITerm Y] getNet]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set load [$iterm getInst]
+        if {[string match BUF* [[$load getMaster] getName]]} {
+            lappend pins {*}[clock_pins_below $load]
+        } elseif {![[$load getMaster] isBlock]} {
+            lappend pins "[$load getName]/[[$iterm getMTerm] getName]"
+        }
+    }
+    return $pins
+}
+proc branch_latency {pins} {
+    sta::worst_slack_cmd max
+    set total 0.0
+    set count 0
+    foreach pin $pins {
+        set found [get_pins -quiet $pin]
+        if {![llength $found]} {
+            continue
+        }
+        set vertex [lindex [[lindex $found 0] vertices] 0]
+        set edge [::clock_arrival::active_edge $vertex]
+        if {$edge eq ""} {
+            continue
+        }
+        set arrivals [::clock_arrival::at_vertex $vertex $edge]
+        if {![dict exists $arrivals clk slow]} {
+            continue
+        }
+        set total [expr {$total + [dict get $arrivals clk slow]}]
+        incr count
+    }
+    if {!$count} {
+        utl::error FLW 12 "no clk latency at SS at the registers [lrange $pins 0 2]"
+    }
+    return [expr {$total / $count}]
+}
+lassign [::clock_arrival::measure clk] clock_name register_latencies register_means
+set clock_mean [dict get $register_means slow]
+set leaf_pins {}
+dict for {pin corners} $register_latencies {
+    set net [get_nets -of_objects [get_pins $pin]]
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $driver] != 1} {
+        continue
+    }
+    dict lappend leaf_pins [get_full_name [get_cells -of_objects $driver]] $pin
+}
+set heads {}
+dict for {leaf pins} $leaf_pins {
+    if {[branch_latency [lrange $pins 0 7]] - $clock_mean <= $clock_late_limit} {
+        continue
+    }
+    set inst [$block findInst $leaf]
+    if {$inst eq "NULL"} {
+        continue
+    }
+    set head ""
+    while {1} {
+        set net [clock_input_net $inst]
+        if {$net eq ""} {
+            break
+        }
+        set upper [clock_net_driver $net]
+        if {![wire_buffer $upper]} {
+            break
+        }
+        set head $upper
+        set inst $upper
+    }
+    if {$head ne "" && [$head getName] ni $heads} {
+        lappend heads [$head getName]
+    }
+}
+set rehung 0
+foreach name $heads {
+    set head [$block findInst $name]
+    set pins [clock_pins_below $head]
+    set sample {}
+    for {set k 0} {$k < [llength $pins]} {incr k [expr {max(1, [llength $pins] / 16)}]} {
+        lappend sample [lindex $pins $k]
+    }
+    set latency [branch_latency $sample]
+    set own_net [clock_input_net $head]
+    set candidates {}
+    set tree_buffer [clock_net_driver $own_net]
+    foreach level {1 2 3} {
+        if {$tree_buffer eq "" || [string match delaybuf_* [$tree_buffer getName]]} {
+            break
+        }
+        set upper_net [clock_input_net $tree_buffer]
+        if {$upper_net eq ""} {
+            break
+        }
+        lappend candidates $upper_net
+        set tree_buffer [clock_net_driver $upper_net]
+    }
+    set best $own_net
+    set best_error [expr {abs($latency - $clock_mean)}]
+    set head_input [$head findITerm A]
+    foreach candidate $candidates {
+        $head_input disconnect
+        $head_input connect $candidate
+        estimate_parasitics -placement
+        set trial [branch_latency $sample]
+        puts [format "  %s on %s: %+.1f ps" $name [$candidate getName] [expr {($trial - $clock_mean) * 1e12}]]
+        if {abs($trial - $clock_mean) < $best_error} {
+            set best $candidate
+            set best_error [expr {abs($trial - $clock_mean)}]
+        }
+    }
+    $head_input disconnect
+    $head_input connect $best
+    estimate_parasitics -placement
+    puts [format "%s with %d registers below: %+.1f ps from the mean at SS, hung on %s, now %+.1f ps" $name \
+        [llength $pins] [expr {($latency - $clock_mean) * 1e12}] [$best getName] \
+        [expr {([branch_latency $sample] - $clock_mean) * 1e12}]]
+    if {$best ne $own_net} {
+        incr rehung
+    }
+}
+puts "late wire-buffered branches hung higher: $rehung of [llength $heads]"
 
 # The clock tree stage's hold repair may use the kit's delay cells.
 source flow/cri_top/hold_cells.tcl
