@@ -249,12 +249,11 @@ registers against the top's latency.
    * - top latency, ``clk`` pin to registers
      - 499 ps, skew 112 ps, port skew 26 ps (run record Top: second route, on the descriptor tables'
        own clock buffers)
-     - mean 498.8 ps, skew 136.5 ps, port skew 33.7 ps at SS (top sign-off of the layout of
-       1cd39f4, run record make signoff from a clean checkout); the partition's registers at a
-       mean of 296.8 ps from its pin, skew 81.3 ps, port skew 45.2 ps (its sign-off, same layout).
-       On d430420's layout, whose views take the clock pin's slew, the top's mean is 522.0 ps,
-       skew 130.4 ps, port skew 42.1 ps (top not signed off; run record Views with the clock
-       pin's slew)
+     - mean 539.6 ps, skew 89.4 ps, port skew 39.6 ps at SS (top sign-off of the layout of af9a171,
+       run record Top of af9a171: the layout of the configuration mends); the partition's
+       registers at a mean of 296.8 ps from its pin, skew 81.3 ps, port skew 45.2 ps (its
+       sign-off, the layout of 1cd39f4). Flat, the mean over both levels' registers is 496.2 ps
+       at SS and 298.4 ps at FF, against the top's own 539.1 ps and 319.5 ps
 
 
 Resets

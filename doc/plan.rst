@@ -557,7 +557,11 @@ table macros and the clock pins of the four partitions. Each partition builds it
 clock pin. The east pair's clock pins are 122 um farther along the corridor than the west pair's, and
 the top tree balances the four pins with each partition's insertion delay from its timing model.
 The macros' ``rclk`` and ``wclk`` are leaves of the register tree, balanced with the flip-flops, not
-a separate macro tree. ``pclk`` drives only the APB registers and the ``pclk`` side of the
+a separate macro tree. The register tree's centre lies east of the spine's middle, so the leaves of
+the intake's and the retire unit's port registers at the west edge need long wires, and the wire
+buffers that repair puts on them would make those leaves late; the flow hangs each such branch
+higher up the tree, so that the port registers stay within the port skew limit of the mean.
+``pclk`` drives only the APB registers and the ``pclk`` side of the
 configuration copy at the west end.
 
 Clock gates are ``ICGx1_ASAP7_75t_R`` behind ``cri_clock_gate``, with ``scan_en`` on the test enable.

@@ -348,26 +348,25 @@ Verilator inlines the bench's tasks into one long process, and the C++ compiler 
 hour to optimise it. ``make sim`` therefore builds the bench unoptimised, in about a minute, and
 the seventeen runs then take about 45 s in all. The sign-off command builds its own copy.
 
-With the RTL of f9ece39 and this bench, the sign-off command's bench and mutant checks gave these
-results at the top level.
+With the RTL of af9a171 and this bench, the top's sign-off (``signoff run signoff/cri_top.toml``,
+run record Top of af9a171: the layout of the configuration mends) gave these results.
 
-.. list-table:: Sign-off bench and mutants (``signoff run signoff/cri_top.toml -j 4``)
+.. list-table:: Sign-off bench and mutants at the top level
    :header-rows: 1
    :widths: 30 70
 
-   * - Checks
+   * - Check
      - Result
-   * - ``--only design,bench``
-     - pass, all twelve runs, 6.8 s of simulation. The partition's own configuration gives the same
-       result through its four instances
-   * - ``--only mutants``
-     - pass, 29 of 30 caught with 3 proved equivalent, and 20 of 20 in control logic. The survivor
-       inverts ``free[0]`` in the sector generator's choice of an idle context pair
-   * - ``--only mutants --seed 2``
-     - pass. The survivor holds one bit of a lane arbiter's send mask. The mutants drawn in the
-       retire unit (the rotating pick's start) and in ``cri_cfg_sync`` (the mask flag, the mask
-       load and a reset mask value) were all caught, the first by the retire bound in
-       ``test=retire_rotation``
+   * - bench
+     - pass, all twelve runs, each ending with ``BENCH PASS``, at the periods that the sign-off
+       applies (1.25 ns and 4.0 ns)
+   * - mutants
+     - pass, 29 of 30 caught with 3 proved equivalent, and 20 of 20 in control logic with 2 proved
+       equivalent. The survivor inverts ``free[0]`` in the sector generator's choice of an idle
+       context pair (``free[c] && free[c ^ 1]``)
+
+The survivor is open: no run of the bench fails when it is applied, and no test yet tells the two
+choices of context pair apart at the ports.
 
 
 Coverage
@@ -380,9 +379,8 @@ instances it has. The macro models in ``rtl/macro`` are compiled with coverage s
 because they stand in for the hard macros and are not synthesized. The bar is 90% of lines and of
 branches.
 
-.. list-table:: Coverage, measured at commit 3cc9d73 with uncommitted changes in the working tree
-   (the ``two_descriptor_rate`` phase of the bench among them), before the reset checks of section
-   Resets were added
+.. list-table:: Coverage with the RTL of af9a171 (the top's sign-off, run record Top of af9a171: the
+   layout of the configuration mends; the partition's sign-off on the same RTL)
    :header-rows: 1
    :widths: 14 22 22 42
 
@@ -391,18 +389,13 @@ branches.
      - Branches
      - Not reached
    * - ``cri_top``
-     - 100% (726 of 726)
-     - 98.3% (234 of 238)
+     - 100% (732 of 732)
+     - 98.4% (240 of 244)
      - the then arms at ``cri_producer.sv`` lines 183, 187, 245 and 306
    * - ``cri_part``
      - 100% (55 of 55)
      - 100% (8 of 8)
      - none
-
-With the RTL of f9ece39 and the current bench, the top's coverage check
-(``signoff run signoff/cri_top.toml --only coverage -j 4``) reads 100% of lines (730 of 730) and
-98.3% of branches (238 of 242), with the same four arms not reached. The partition was not run
-again.
 
 The arm at line 183 needs a 1-sector row with two sectors left in it, and the other three a
 2-sector row entered at its second column. As we read the walk, neither can happen, because a walk of

@@ -570,10 +570,64 @@ before the top level. A dash is a figure that the stage does not produce.
      - 5 detoured nets, 126 buffers on them, 2 left; hold with the flow's margins
    * - cri_top of 9fbd694, detailed route (Top of 9fbd694: flow margins for flat timing)
      - 65bc777
-     - 8_droute, running
+     - 8_droute, stopped
      - -
      - -
      - -
      - -
      - 3
-     - 38,437 violations after the first pass, 3 after the 40th
+     - 38,437 violations after the first pass, 3 from the 14th until stopped in the 44th
+   * - cri_top of af9a171, clock tree (Top of af9a171: the layout of the configuration mends)
+     - 879b5dc
+     - 6_cts
+     - -19.3
+     - -67.2
+     - +7.8
+     - -
+     - -
+     - hold with the flow's margins
+   * - cri_top of af9a171, global routing (Top of af9a171)
+     - 879b5dc
+     - 7_groute
+     - +7.2
+     - 0
+     - +8.5
+     - 1 gcell
+     - -
+     - no detoured net after the repairs
+   * - cri_top of af9a171, routed and signed off (Top of af9a171)
+     - 879b5dc
+     - 9_final, sign-off
+     - +10.4
+     - 0
+     - +7.1
+     - -
+     - 0
+     - 8 passes, 4,266 s; SIGNOFF FAIL on port skew 80.4 ps at SS and clock slew 63.1 ps at TT; flat pass
+   * - cri_top of af9a171, clock tree with late branches hung higher (Top of af9a171)
+     - d8eaee3
+     - 6_cts
+     - -15.8
+     - -33.2
+     - +8.5
+     - -
+     - -
+     - five west branches from +52..+91 ps to -16..+18 ps of the clk mean at SS; 92 leaf splits
+   * - cri_top of af9a171, global routing (Top of af9a171)
+     - d8eaee3
+     - 7_groute
+     - +50.2
+     - 0
+     - +9.9
+     - 1 gcell
+     - -
+     - no detoured net after the repairs
+   * - cri_top of af9a171, routed and signed off (Top of af9a171)
+     - d8eaee3
+     - 9_final, sign-off
+     - +19.8
+     - 0
+     - +0.8
+     - -
+     - 0
+     - 9 passes, 3,982 s; SIGNOFF PASS (29); port skew 39.6 ps, clock slew 47.1 ps; flat pass, hold +0.8 ps

@@ -61,14 +61,15 @@ Run
    * - 8_droute
      - 38,437, 11,748, 10,031, 1,232, 458, 292, 241, 181, 152, 119, 72, 42, 34, 32, 32, 29, 29,
        24, then 4 and 3 from the 14th
-       pass on, about 40 s a pass, and still 3 after the 40th (2 h 35 min in). The route had not
-       ended at this commit
+       pass on, about 40 s a pass (the stubborn-tile passes up to 24 min), and still 3 (two on M2,
+       one on M4) when it was stopped in its 44th pass. Its markers were never written out
 
 Not done
 --------
 
-The route above had not ended, so the stages after it, the top's sign-off, the flat run and
-``make check-flat`` have not been run on the top of 9fbd694, and none of the margins has been seen
-to work on a routed layout. The routed first pass had 38,437 violations against 35,791 on
+The route above was stopped, so the stages after it, the top's sign-off, the flat run and
+``make check-flat`` were never run on the top of 9fbd694. The margins were first seen on a routed
+layout with the RTL of af9a171 (run record Top of af9a171: the layout of the configuration
+mends). The routed first pass had 38,437 violations against 35,791 on
 f9ece39's top, and the route needed many more passes at the end, with the extra hold and wire
 buffers; where its last violations sit was not read.

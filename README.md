@@ -10,24 +10,18 @@ doc/interface.rst.
 
 ![cri_top routed: the spine's cells by unit in the corridor, the two descriptor tables, the four partitions, the channels and the empty notch](runs/cri_top_route.png)
 
-The RTL is that of 9fbd694: the RTL frozen at d3a516c with four mends to the configuration copy,
-the retire pick and the partition slices of ``cri_top`` (f9ece39, runs/rtl_mends.rst), and a fifth
-to the configuration copy, which no longer loads a copy whose request was raised before the core's
-reset ended, so that a power-up with the shortest core reset opens the intake with the reset masks
-and limits (runs/power_up_copy.rst). Only the spine and ``cri_top`` changed, so the partition's
-layout is the one it has had since 1cd39f4, and on 9fbd694 it reads SIGNOFF PASS (28 passed,
-recorded in runs/signoff.csv). The top of 9fbd694 is not yet laid out to the end.
-With the flow of 65bc777, which repairs hold with margins for what flat timing sees (the inputs'
-budget reference, the partition outputs' capture skew and ``scan_en`` into the clock gates in shift
-mode; runs/top_flat_margins.rst), it reached global routing with setup +30.8 ps and hold met at the
-flow's margins but for one intake endpoint (-7.4 ps against the 35 ps input margin), and its
-detailed route stood at 3 violations after 40 of its 64 passes at this commit; it has no sign-off.
-The last top sign-off is of the top of f9ece39, laid out with the flow of af82bda (runs/
-top_hold_cells.rst): SIGNOFF OPEN on 14 slew pins at SS and 7 at TT, setup +8.33 ps and hold +4.62
-ps, and ``make check-flat`` failed on its hold (-11.0 ps functional and -43.4 ps in shift at FF).
-The top's rows in the table below are of that layout. Release 1.0 is not made: it needs a layout
-of the current RTL where both levels and the flat check pass. The top's picture is of f9ece39's
-layout; the partition's is of 1cd39f4's, the same partition layout as now.
+The RTL is that of af9a171: the RTL frozen at d3a516c with four mends to the configuration copy,
+the retire pick and the partition slices of ``cri_top`` (f9ece39, runs/rtl_mends.rst), a fifth to
+the configuration copy, which loads no copy whose request was raised before the core's reset ended
+(9fbd694, runs/power_up_copy.rst), and a sixth, by which a core reset alone no longer reads as a
+mask commit pending in ``CFG_STATUS[1]`` (af9a171, runs/status_core_reset.rst). Only the spine and
+``cri_top`` changed, so the partition's layout is the one it has had since 1cd39f4. On the RTL of
+af9a171 both levels read SIGNOFF PASS: the partition with 28 passed and the top, laid out with the
+flow of d8eaee3, with 29 passed (both recorded in runs/signoff.csv), and ``make check-flat`` passes
+on the two routed levels together (run record runs/top_config_mends.rst). signoff/pending is
+empty. The figures below are of that layout, run at commit d8eaee3 with the RTL of af9a171, unless
+a row says otherwise. Release 1.0 is not made: ``make signoff`` has not been run from a clean
+checkout with this flow.
 
 ![cri_part routed: cells by channel slice and unit, the four queue macros and the pins](runs/cri_part_route.png)
 
@@ -35,28 +29,28 @@ layout; the partition's is of 1cd39f4's, the same partition layout as now.
 
 | target | specification | measured | run, commit |
 | --- | --- | --- | --- |
-| sector rate, even hashing | at least 3.96 a cycle | 3.998 | partition sign-off bench, 9fbd694 |
-| one channel with credit | at least 0.99 a cycle | 1.000 | partition sign-off bench, 9fbd694 |
-| one channel, two descriptors alone on it | at least 0.99 a cycle | 1.000 | partition sign-off bench, 9fbd694 |
-| credit to request | at most 6 cycles | 4 | partition sign-off bench, 9fbd694 |
-| lane fill, 2- and 3-sector rows at stride 17 | at least 3.96 a cycle | 3.991 | partition sign-off bench, 9fbd694 |
-| descriptor slots from 16 to 32 at the same rate | the rates above at 16 slots | sector 3.998, lane fill 3.986, channel 1.000, two descriptors 1.000, credit to request 4 | make sim-nslots16, doc/verification.rst (Slot count), 9fbd694 |
-| retire after a slot's last request | at most NSLOTS + 1 cycles (interface, Descriptors and retire) | 27 of 33 at 32 slots, 17 of 17 at 16 (test=retire_rotation) | make sim and make sim-nslots16, 9fbd694 |
-| intake after a core reset | at most 41 cycles after edge r + 4 (interface, Descriptors and retire) | 28 (test=core_reset, seed 1), 29 over seeds 1 to 30 | make sim, runs/power_up_copy.rst, 9fbd694 |
-| coverage, lines and branches | 90% each | partition 100% and 100%; top 100% and 98.3% | partition sign-off and CI's sign-off of the top (clean clone of 65bc777), 9fbd694 |
-| mutants caught | 85% of 30, 70% of 20 in control | partition 30 of 30 and 20 of 20; top 29 of 30 and 20 of 20 | partition sign-off and CI's sign-off of the top (clean clone of 65bc777), 9fbd694 |
-| core clock, partition | 1.25 ns at SS with OCV | routed: setup +97.5 ps at SS, hold +2.7 ps at FF; SIGNOFF PASS | partition sign-off (--record), 9fbd694 |
-| slew, clock slew, port skew, partition | 0.32 ns; 60 ps at TT; 62.5 ps | worst 0.3129 ns at SS, 0 pins over; 17.1 ps; 45.2 ps at SS | partition sign-off, 9fbd694 |
-| static IR drop and power, partition | 1.0% | VDD 0.65%, VSS 0.70%; 24.4 mW on the workload at TT | partition sign-off, 9fbd694 |
-| core clock, top, RTL of f9ece39 | 1.25 ns at SS with OCV | routed: setup +8.33 ps at SS, hold +4.62 ps at FF, both modes; SIGNOFF OPEN on slew | top sign-off (--record), runs/top_hold_cells.rst, f9ece39 built by af82bda |
-| slew, clock slew, port skew, top, RTL of f9ece39 | 0.32 ns; 60 ps at TT; 62.5 ps | 14 pins over at SS (worst 0.3986 ns), 7 at TT; 49.4 ps; 56.6 ps at SS | top sign-off, runs/top_hold_cells.rst, f9ece39 built by af82bda |
-| static IR drop and power, top, RTL of f9ece39 | 2.0% | VDD 1.03%, VSS 1.20%; 116.5 mW on the workload at TT | top sign-off, runs/top_hold_cells.rst, f9ece39 built by af82bda |
-| SLVT share of cells, top, RTL of f9ece39 | at most 32% | 15.2% (7,842 of 51,587) | make check-slvt-top, runs/top_hold_cells.rst, f9ece39 built by af82bda |
-| flat timing, both levels' SPEF, RTL of f9ece39 | setup and hold met at SS and FF, both modes | setup +8.3 ps; hold -11.0 ps functional and -43.4 ps shift at FF | make flat-timing and make check-flat, runs/top_hold_cells.rst, f9ece39 built by af82bda |
-| partition utilisation with macros | 52% | 52.3% routed, die 6,882 um2 (goal at most 7,200) | make check-floorplan-part-final, 1cd39f4 (the same partition layout) |
-| partition cells | about 20,000 | 16,405 placed (13,114 synthesised) | partition sign-off, 9fbd694 |
-| spine cells | about 14,000 (ceiling 42,000 synthesised) | 45,617 synthesised with the descriptor macros (41,373 cells without buffers and ties) | top sign-off, f9ece39 built by af82bda |
-| top channels | at most 12 um | 9.936 um widest | make cri_top-check-floorplan, f9ece39 built by af82bda |
+| sector rate, even hashing | at least 3.96 a cycle | 3.998 | both sign-off benches, af9a171 |
+| one channel with credit | at least 0.99 a cycle | 1.000 | both sign-off benches, af9a171 |
+| one channel, two descriptors alone on it | at least 0.99 a cycle | 1.000 | both sign-off benches, af9a171 |
+| credit to request | at most 6 cycles | 4 | both sign-off benches, af9a171 |
+| lane fill, 2- and 3-sector rows at stride 17 | at least 3.96 a cycle | 3.991 | both sign-off benches, af9a171 |
+| descriptor slots from 16 to 32 at the same rate | the rates above at 16 slots | sector 3.998, lane fill 3.986, channel 1.000, two descriptors 1.000, credit to request 4 | make sim-nslots16, doc/verification.rst (Slot count), af9a171 |
+| retire after a slot's last request | at most NSLOTS + 1 cycles (interface, Descriptors and retire) | 27 of 33 at 32 slots, 17 of 17 at 16 (test=retire_rotation) | make sim and make sim-nslots16, af9a171 |
+| intake after a core reset | at most 41 cycles after edge r + 4 (interface, Descriptors and retire) | 28 (test=core_reset, seed 1); 29 over seeds 1 to 30 on 9fbd694, whose core side af9a171 keeps | make sim, runs/power_up_copy.rst, af9a171 |
+| coverage, lines and branches | 90% each | partition 100% (55 of 55) and 100% (8 of 8); top 100% (732 of 732) and 98.4% (240 of 244) | both sign-offs, af9a171 |
+| mutants caught | 85% of 30, 70% of 20 in control | partition 30 of 30 and 20 of 20; top 29 of 30 and 20 of 20 | both sign-offs, af9a171 |
+| core clock, partition | 1.25 ns at SS with OCV | routed: setup +97.5 ps at SS, hold +2.7 ps at FF; SIGNOFF PASS | partition sign-off (--record), af9a171 |
+| slew, clock slew, port skew, partition | 0.32 ns; 60 ps at TT; 62.5 ps | worst 0.3129 ns at SS, 0 pins over; 17.1 ps; 45.2 ps at SS | partition sign-off, af9a171 |
+| static IR drop and power, partition | 1.0% | VDD 0.65%, VSS 0.70%; 24.4 mW on the workload at TT | partition sign-off, af9a171 |
+| core clock, top | 1.25 ns at SS with OCV | routed: setup +19.8 ps at SS, hold +0.8 ps at FF, both modes; SIGNOFF PASS | top sign-off (--record), runs/top_config_mends.rst, af9a171 built by d8eaee3 |
+| slew, clock slew, port skew, top | 0.32 ns; 60 ps at TT; 62.5 ps | worst 0.2833 ns at SS, 0 pins over; 47.1 ps; 39.6 ps at SS | top sign-off, af9a171 built by d8eaee3 |
+| static IR drop and power, top | 2.0% | VDD 1.04%, VSS 1.20%; 116.5 mW on the workload at TT | top sign-off, af9a171 built by d8eaee3 |
+| SLVT share of cells, top | at most 32% | 15.0% (7,663 of 51,151) | make check-slvt-top on 9_final, af9a171 built by d8eaee3 |
+| flat timing, both levels' SPEF | setup and hold met at SS and FF, both modes | setup +19.8 ps; hold +0.8 ps at FF in both modes, +5.7 ps at SS; every partition port group and partition met | make flat-timing and make check-flat (FLAT PASS), af9a171 built by d8eaee3 |
+| partition utilisation with macros | 52% | 52.3% routed, die 6,882 um2 (goal at most 7,200) | partition sign-off, af9a171 (the layout of 1cd39f4) |
+| partition cells | about 20,000 | 16,405 placed (13,114 synthesised) | partition sign-off, af9a171 |
+| spine cells | about 14,000 (ceiling 42,000 synthesised) | 45,158 synthesised with the descriptor macros (40,982 cells without buffers and ties) | top sign-off, af9a171 built by d8eaee3 |
+| top channels | at most 12 um | 9.936 um widest | make cri_top-check-floorplan, af9a171 built by d8eaee3 |
 
 The partition is smaller and the spine larger than the customer's estimates, with NSLOTS at its
 planned 32. The spine holds the sector generator, whose lane fill and production capacity (needed
@@ -64,41 +58,42 @@ for the throughput targets) set its size, so the spine corridor is 63.72 um tall
 cut's 30 um. The north and south channels are 4 um wide for the port buffers (doc/plan.rst,
 Floorplan). The partition's outline, 108.000 x 63.720 um, is the one
 that 52% with macros gives the routed block of the first full pass less the hold buffers of a misread
-port budget, and the top's die is 230.256 x 203.040 um on it.
+port budget, and the top's die is 230.256 x 204.660 um on it.
 
 ## Status
 
 Closed: specification and interface; reference model and its tests; Murphi models of the slot life
-cycle and the pick pipeline; full RTL at NSLOTS = 32 with all 18 macros and the five mends
-(9fbd694); the self-checking bench (sixteen runs passing, at 32 and at 16 slots, among them
-``test=power_up``, which fails on the configuration copy of f9ece39; mutants and coverage in CI);
-the partition, whose layout reads SIGNOFF PASS on 9fbd694; ``make handoff`` and its manifest; the
+cycle and the pick pipeline; full RTL at NSLOTS = 32 with all 18 macros and the six mends
+(af9a171); the self-checking bench (seventeen runs passing, at 32 and at 16 slots; mutants and
+coverage in CI and sign-off); both levels' layouts, each reading SIGNOFF PASS on af9a171, and the
+flat run of the two, which passes ``make check-flat``; ``make handoff`` and its manifest; the
 integration notes; the project's own checks, each seen to fail on a bad input (the four-state reset
-check, now also with ``rst_n`` released at its minimum before ``presetn``, the scan flush through
-every chain, the SLVT share, both floorplan checks, the targets check, the abstract comparison, the
-flat check). CI (.ci/run) runs the bench, coverage and mutants through sign-off, the partition
-through global placement with its early sign-off and floorplan check, the top's early sign-off and
-the own checks. It passed (14 steps) in about 12 minutes on a clean clone of 65bc777 with an empty
-HOME, run on this machine on 2026-12-25.
+check in both release orders, the scan flush through every chain, the SLVT share, both floorplan
+checks, the targets check, the abstract comparison, the flat check). On the routed top of af9a171
+(d8eaee3) the scan flush through every chain, the SLVT share and the top's floorplan check pass,
+each with its bad-input test. CI (.ci/run) runs the bench, coverage and mutants through sign-off,
+the partition through global placement with its early sign-off and floorplan check, the top's
+early sign-off and the own checks. It passed (14 steps) on a clean clone of d8eaee3 with an empty
+HOME, run on this machine on 2026-12-26 at low priority beside a route (about 42 minutes).
 
 Open, in the order of the next work:
 
-- The top of 9fbd694: its detailed route (flow of 65bc777) was at 3 violations after 40 passes;
-  then its setup and hold stages, sign-off and the flat check, which the flow's new margins are
-  meant to pass (rows ``cri_top:electrical:slew/*/SS``, ``slew/*/TT`` and ``flat`` in
-  signoff/pending are of f9ece39's layout). Flat hold in shift mode from ``scan_en`` to the
-  clock gates is now repaired by the flow, not left to the tester; its effect is measured only
-  on a global route so far (191 cells on f9ece39's top, 243 endpoints).
-- ``make signoff`` from a clean checkout has not been run with the flows of af82bda or 65bc777.
+- Release 1.0: ``make signoff`` passing every step from a clean checkout with the flow of d8eaee3,
+  then ``signoff run --release`` at both levels and ``make handoff`` on that layout. ``make
+  signoff`` from a clean checkout was last run on 1cd39f4.
+- Hold at the top has little to spare: +0.8 ps at FF in both modes at its own sign-off and in the
+  flat run, on a path inside the sector generator.
+- One mutant survives at the top: ``free[0]`` inverted in the sector generator's choice of an idle
+  context pair (doc/verification.rst, Runs); no test yet tells the two choices apart.
+- The top's clock tree now hangs its late west branches higher (flow/cri_top/clock.tcl), which
+  puts the east leaves under the two level-1 buffers up to 66 ps after the clk registers' mean at
+  SS on the tree's estimate; the flow's timing repairs absorb it, and no port register sits there.
 - The ECO round's second route is not incremental: on the partition it met 14,682 violations in
   its first pass and took 17 passes; the top has no ECO route for that reason, and mends setup,
   slew and hold by threshold voltage alone.
-- Release 1.0: ``make signoff`` passing every step from a clean checkout, then ``signoff run
-  --release`` at both levels and ``make handoff`` on that layout.
-- The top's clock tree clocks the partitions' registers earlier than the spine's (by about 50 ps
-  at FF and 100 ps at SS on f9ece39's layout), and the intake's leaves come 103 ps after the port
-  budgets' reference at FF but level with it at SS, which sets hold against setup on the paths
-  from ``desc_valid``. The flow's margins work round both; the tree itself is unchanged.
+- ``CFG_STATUS[1]`` when a core reset begins while a commit is still outstanding is stated in the
+  interface specification but not checked by the bench, which cannot place the reset inside a
+  handshake from the ports.
 - The floorplan keeps a hold buffer room beside each queue macro that no hold buffer uses now.
 - Scripts that the current layout does not need stay in the tree outside the flow and CI:
   flow/cri_top/eco.tcl, the top's ECO edit of the descriptor tables' clock pins, which ran on the
@@ -119,6 +114,7 @@ Open, in the order of the next work:
 | `make cri_part-budget` | the port budget table with the latest flat slacks, in build/budget (the committed budgets are final) |
 | `make cri_top-groute` | the top from RTL to global routing in build/cri_top: placed on the partition's early views, its clock tree and repairs on the routed partition's views (which it builds) |
 | `make cri_top-hold` | the top's setup and hold ECOs by threshold voltage on its extracted route (8_setup, 8_hold) |
+| `make cri_top-droute` | the top's detailed route (flow/cri_top/droute.tcl), which also writes the router's markers every fourth pass |
 | `make cri_top-final` | the top to its routed database and GDS, timed on the routed partition's views |
 | `make signoff` | both levels to GDS, both sign-offs and the own checks, with a list of failures; the partition's route runs beside the top's placement, and its sign-off beside the top's route |
 | `make handoff` | the hand-off set in build/handoff (GDS, LEF, Liberty per corner, netlists, SPEF, SDC by mode, the budget table) with its manifest, copied from the routed levels that `make signoff` built; `HANDOFF_FROM` and `HANDOFF_DIR` move the source and the set |
