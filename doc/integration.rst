@@ -442,6 +442,17 @@ clock pins with 10 ps more uncertainty than the SDC (flow/cri_top/setup.tcl); on
 timing meets setup and hold at every partition port group (credits +10.1 ps, configuration +2.9
 ps), while the top's sign-off on the views reads -3.0 ps at one configuration input.
 
+On the signed-off layout of af9a171 (flow of d8eaee3; ``make abstract-timing`` against the flat run
+of the same layout, run record Top of af9a171: the layout of the configuration mends), functional
+mode: the views read 7.0 to 13.6 ps less hold slack than flat at requests, broadcasts,
+configuration and resets, and 13.6 ps more at the credits; on the issue-event and busy and status
+outputs 18.3 to 18.7 ps more, where flat still meets hold by 18.6 ps; scan and channels within 2.4
+ps. In setup the views read 25.7 to 32.5 ps more than flat at requests, broadcasts, configuration
+and resets, 36.2 ps less at the credits and 21.3 ps less at the scan inputs, and 27.9 to 30.3 ps
+less at the issue-event and busy and status outputs, every group with at least 124 ps to spare in
+both runs. In shift mode the scan inputs read 3,151.7 ps more setup on the views, which take no
+path inside the partition.
+
 The top's flow reads its functional SDC through flow/cri_top/func_flow.sdc, which adds three
 margins of its own for what flat timing sees and the top alone does not. The core inputs' hold is
 repaired from 35 ps earlier than the SDC's budget, because flat timing takes the budgets' reference
