@@ -449,7 +449,7 @@ configuration and resets, and 13.6 ps more at the credits; on the issue-event an
 outputs 18.3 to 18.7 ps more, where flat still meets hold by 18.6 ps; scan and channels within 2.4
 ps. In setup the views read 25.7 to 32.5 ps more than flat at requests, broadcasts, configuration
 and resets, 36.2 ps less at the credits and 21.3 ps less at the scan inputs, and 27.9 to 30.3 ps
-less at the issue-event and busy and status outputs, every group with at least 124 ps to spare in
+less at the issue-event and busy and status outputs, every group with at least 90.2 ps to spare in
 both runs. In shift mode the scan inputs read 3,151.7 ps more setup on the views, which take no
 path inside the partition.
 
